@@ -1,5 +1,4 @@
-// Simulation models of the kit cells instantiated in the RTL
-module ICGx1_ASAP7_75t_R (
+// Model of the kit clock gate
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -15,13 +14,5 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
-
-endmodule
-
-module TIELOx1_ASAP7_75t_R (
-  output logic L
-);
-
-  assign L = 1'b0;
 
 endmodule
