@@ -1,4 +1,5 @@
 // Model of the kit clock gate
+module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
