@@ -1,0 +1,180 @@
+===================
+Design review cases
+===================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and the
+design's own hazards. Each row below is a case that broke the plan, with the
+fix now in it and the run that covers it. DR-1 to DR-13 come from the first
+review and DR-14 to DR-17 from a second review of the revised plan.
+
+A case is serious when the block would lose, misdeliver or stop traffic, or
+a sign-off figure could not be trusted. It is minor when an estimate or a
+margin was wrong, or a rare sequence misbehaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A packet of 8,129 bytes or more reaches an empty lane and takes all
+       128 words. With 7-bit pointers its start and end are equal, as for an
+       empty packet, so the top either never frees the words or frees 128
+       words that were never read.
+     - The record carries 8-bit start and end pointers with a lap bit, and
+       the beat count is sized for 128 words.
+     - ``+test=admission``, packets of 8,192 and 9,000 bytes into an empty
+       lane, then normal traffic on that port
+   * - DR-2
+     - serious
+     - After one cycle of ``tready`` low the beats pass through the egress
+       FIFO macros. A two-entry output stage then turns each entry over once
+       in three cycles, so egress falls to two thirds of a beat a cycle and
+       the lanes fill. A bypass taken with a FIFO read in flight reorders
+       beats. The record stream has the same faults.
+     - Three-entry output stages, macro reads issued from words held plus
+       reads in flight, and the bypass only when the FIFO and its reads in
+       flight are empty.
+     - ``+test=drain`` (``drain_rate_pct``), ``+test=stalls``,
+       ``+test=mixed``
+   * - DR-3
+     - serious
+     - A port is disabled in mid-packet, the packet is closed with an error
+       record, and the port is enabled again while the rest of the packet
+       and its record still arrive. A second record is written with no
+       queue entry, and from then on every entry of that lane takes the
+       previous packet's record. A missing or misplaced start does the same.
+     - The framer follows the stream whatever the enable, and writes a
+       record only for an admitted packet. After a forced close or a broken
+       start, beats are dropped up to the next start and counted once as an
+       error.
+     - ``+test=admission``, ``+test=rules``
+   * - DR-4
+     - serious
+     - Under the ECO one lane can see a finished packet, a discarded one and
+       a newly issued one in the same cycle, which needs two releases and
+       two record credits into a frozen lane. Single-bit signals lose one,
+       and every port then stops. A queue output stage refilled one entry a
+       cycle also cannot supply the next entry after a discard.
+     - ``release_count`` and ``rec_credit`` are counts of 0 to 2. The queue
+       is banked even and odd, with a four-entry output stage refilled two a
+       cycle, and each lane's prefetch can retire two records. The discarded
+       packet's record is dropped too.
+     - The ECO's discard cases, and the lockstep comparison with the discard
+       bit clear
+   * - DR-5
+     - serious
+     - A ``clk`` reset arrives one ``lite_clk`` cycle after AXI4-Lite ready
+       was raised. The handshake completes one ``clk`` cycle after the
+       register block has entered reset, so the transfer is accepted and
+       lost.
+     - Ready is blocked from an earlier stage of the reset than the one that
+       resets the register block, and every accepted transfer is answered at
+       a fixed latency.
+     - ``+test=reset_core``, ``+test=reset_lite``
+   * - DR-6
+     - serious
+     - The macros' Liberty charges 1.345 pJ on every edge of ``rclk`` and
+       ``wclk``, so an ungated macro draws about 5.5 mW instead of the stated
+       1.0 or 0.8 mW, and the IR drop shares mean nothing.
+     - Each macro clock passes a clock gate enabled by its read or write
+       enable. Sign-off adds the stated macro power to the Liberty power, and
+       the documents mark power and drop as estimates.
+     - Sign-off power and IR drop at each level
+   * - DR-7
+     - serious
+     - A zero-length or fully truncated packet is delivered as one beat that
+       reads a word it does not own, possibly while that word is written,
+       which gives random uncorrectable flags and ECC counts.
+     - Such a packet sends an empty read, which reads no macro and returns
+       zeros with no ECC flag.
+     - ``+test=zero`` with an injection armed
+   * - DR-8
+     - minor
+     - The registers planned at the top come to about 7,200 flip-flops, so
+       the top has 21,000 cells or more at any accepted queue depth, not
+       16,000.
+     - The first synthesis counts the cells, ``ORDER_DEPTH`` is set on the
+       total, and the planned size is corrected from that count.
+     - The first synthesis's cell count in the run table
+   * - DR-9
+     - minor
+     - Counted at the ports, the planned path took exactly 13 cycles and left
+       nothing for the ECC decode, which has about 100 ps of slack at the
+       slow corner.
+     - The record is complete in the lane's record output register, which
+       gives 12 cycles and one spare. The measurement is defined at the
+       ports.
+     - ``+test=latency`` (``idle_latency_cycles``)
+   * - DR-10
+     - minor
+     - A ``rst_n`` pulse of two cycles or less releases the top while the
+       lanes are still in reset, and a stale queue entry then shifts a lane's
+       records.
+     - The internal reset lasts at least four cycles, and the top leaves
+       reset on the same edge as the lanes, never earlier.
+     - ``+test=reset_core``, a one-cycle pulse in mid-traffic
+   * - DR-11
+     - minor
+     - A strobe one ``lite_clk`` cycle long is seen on two ``clk`` edges, so
+       an injection fires twice. One-cycle ``clk`` pulses can be missed by
+       the ``lite_clk`` domain.
+     - The ``clk`` domain follows the phase of ``lite_clk`` and takes each
+       request once. Status passed the other way is held, not pulsed.
+     - ``+test=ecc``, exactly one word corrupted per arm
+   * - DR-12
+     - minor
+     - A ``clk`` reset in mid-traffic flushes beats whose records have left,
+       so a DMA engine that is not reset pairs later records with the wrong
+       packets.
+     - ``rst_n`` resets both egress streams, and the integration notes
+       require the DMA engine to be reset with it.
+     - ``+test=reset_core``, with the stream checker restarted at the reset
+   * - DR-13
+     - minor
+     - With 64-byte frames and ``tready`` high every packet is one beat and
+       credits never run out, so a lockstep run on that workload cannot show
+       that a restructured loop keeps multi-beat and stalled behavior.
+     - The lockstep workload mixes frame sizes (64, 65, 96, 1518 and over
+       8 KB) with random ``tready`` on both streams. The line-rate figure
+       comes from the 64-byte workload.
+     - The lockstep comparison on ``+test=mixed``
+   * - DR-14
+     - serious
+     - The base never retires two records or releases two packets, so
+       synthesis sees those controls as constant and removes the logic that
+       the ECO needs. The ECO would then need about 456 cells for the
+       second-record select alone, against a budget of 300.
+     - The controls are held at 0 by kept tie cells, so the logic survives
+       synthesis. A trial ECO on the base netlist counts its cells before RTL
+       freeze.
+     - The trial ECO on the base netlist, not yet run, and the ECO's
+       sign-off
+   * - DR-15
+     - serious
+     - A closing record takes the lane's record FIFO bypass while an older
+       record is still being read from the FIFO macros, overtakes it, and
+       pairs every later packet of that lane with the wrong record.
+     - The bypass is taken only when the FIFO is empty, no FIFO read is in
+       flight, and a credit is held.
+     - ``+test=stalls`` and the protocol model
+   * - DR-16
+     - serious
+     - AXI4-Lite ready opens before the register block has left reset, so a
+       write presented at the release is lost, at one ``lite_clk`` phase
+       only.
+     - Ready is blocked while either the early reset stage or the register
+       block's own reset is active.
+     - ``+test=reset_core``, release at both ``lite_clk`` phases
+   * - DR-17
+     - minor
+     - Traffic on a disabled port is counted as truncated packets.
+     - A packet that starts on a disabled port changes no counter.
+     - ``+test=admission``

@@ -1,0 +1,11 @@
+============
+Dordogne-CIB
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

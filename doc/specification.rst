@@ -1,0 +1,774 @@
+==========================
+Dordogne-CIB specification
+==========================
+
+Dordogne-CIB is the packet capture ingress buffer of a 4x100GbE network
+monitoring adapter. It takes four 100GbE capture streams from the MAC and
+time-stamper, stores each packet with its capture record, and hands whole
+packets to one DMA engine in the order in which they started. It is built in
+ASAP7 at 1.0 GHz and holds about 104,000 cells and 56 SRAM macros.
+
+Two revisions are delivered. The base revision delivers every packet. The ECO
+revision adds a discard rule in the read engine that releases flagged packets
+unread (see `The discard ECO`_). Everything else in this document applies to
+both.
+
+What you see at the ports and registers is specified in the interface
+specification. This document describes how the design is built and how it is
+verified.
+
+
+Levels and names
+================
+
+The top level ``cib`` places the hardened lane partition ``cib_lane`` four
+times. All cell counts below are planned figures. The first synthesis sets the
+measured counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 14 36
+
+   * - Level
+     - Instances
+     - Own cells, planned
+     - Own cells, measured
+     - Macros
+   * - ``cib_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000
+     - set from the first synthesis
+     - 9 packet buffer and 2 record FIFO (``fakeregfile_128x64``)
+   * - ``cib``
+     - top
+     - 16,000 (its registers suggest 21,000 to 25,000)
+     - set from the first synthesis
+     - 12 egress FIFO (``fakeregfile_64x64``)
+
+The top contains these instances besides the lanes: ``u_order_queue``,
+``u_read_engine``, ``u_crossbar``, ``u_egress_fifo``, and ``u_control``, which
+holds ``u_reset``, ``u_axil_slave`` and ``u_registers``. SRAMs, clock gates,
+synchronizers and tie cells are used only through their wrappers
+(``cib_ram``, ``cib_clock_gate``, ``cib_sync``, ``cib_tie_low``).
+
+Constants used by several units are in the package ``cib_pkg``.
+
+==========================  ==================================  ==========================================
+Constant                    Value                               Use
+==========================  ==================================  ==========================================
+``ORDER_DEPTH``             512 planned, 256 to 512 accepted    arrival-order queue entries
+``LANE_PACKETS``            ``ORDER_DEPTH``/4                   packets a lane may hold
+``REC_CREDITS``             8                                   prefetch records per lane
+``LANE_SCAN_CHAINS``        8                                   scan chains of one lane
+``TOP_SCAN_CHAINS``         9                                   the top's chains (8 ``clk``, 1 ``lite_clk``)
+``SCAN_CHAINS``             41                                  scan port width of the top
+==========================  ==================================  ==========================================
+
+``ORDER_DEPTH`` moves area more than any other parameter. Its final value is
+set from the first synthesis, on the top's total cell count, and the CONFIG
+register reports it.
+
+The sign-off configurations are ``signoff/cib_lane.toml``, ``signoff/cib.toml``
+and ``signoff/cib_eco.toml``. Each includes the locked limits of its level
+(``signoff/cib_lane.limits.toml`` or ``signoff/cib.limits.toml``).
+
+
+Lane partition
+==============
+
+A lane serves one port. It registers the ingress beat at its west edge, where
+the command decoder classifies the 16 bytes of a beat as start of packet,
+terminate, start of record, idle or data, and checks the stream rules. The
+framer follows the stream whatever the port enable, splits each packet from
+its trailing record, counts its length, admits or refuses it at its start
+beat, and closes it with the error flag on a broken rule or a port disable.
+Only admitted packets pulse ``ord_start`` to the top and get a record, so
+every queue entry has exactly one record.
+
+The packer drops the start byte by a fixed one-byte realignment and widens
+16-byte chunks into 512-bit words. The encoder adds SEC-DED (72,64) to each of
+the eight 64-bit groups, and the 576-bit word is written into the packet
+buffer (128 words in nine macros, 8 KB of data a lane). Each packet starts on
+a new word. When a packet needs a new word and all 128 words are held, the
+packet is cut there and flagged as truncated.
+
+Records go into the record FIFO (two macros, 128 entries) and are pushed to
+the top against credits. A closing record goes straight into the lane's
+record output register only when the FIFO is empty, no FIFO read is in
+flight, and a credit is held. Otherwise it is written into the FIFO, so
+records leave in order (DR-15).
+
+The top reads a word by address, or sends an empty read for a packet that
+stored no word. An empty read reads no macro and returns zeros with no ECC
+flag (DR-7). The lane corrects single-bit errors, flags double-bit errors per
+group and returns 512 data bits and ``rd_fatal`` from registers at its east
+edge. It writes a word only after the top's free pointer has passed it.
+
+Lane record (``rec_data[113:0]``):
+
+==========  =========================================================
+Bits        Field
+==========  =========================================================
+[15:0]      id
+[79:16]     timestamp
+[95:80]     length (bytes stored)
+[103:96]    start pointer (bit 7 lap, [6:0] word)
+[111:104]   end pointer, one past the last word written
+[112]       error
+[113]       truncated
+==========  =========================================================
+
+A packet holds end minus start (mod 256) words, 0 to 128. The lap bit tells a
+packet that fills all 128 words from an empty one (DR-1).
+
+Lane ports. Every port except the ingress, the clock and the scan ports is
+registered inside the lane at its edge and driven from, or captured by, a
+register in the top.
+
+===========================  ======  =====  ===========================================
+Port                         Dir     Width  Use
+===========================  ======  =====  ===========================================
+``clk``                      in      1      core clock
+``rst``                      in      1      synchronous, active high, from a top register
+``scan_en``                  in      1
+``scan_in``, ``scan_out``    in/out  8      ``LANE_SCAN_CHAINS``
+``rx_valid``                 in      1      west edge
+``rx_data``                  in      128    west edge
+``rx_ctrl``                  in      16     west edge
+``cfg_enable``               in      1      port enable (level)
+``cfg_inject``               in      1      one-cycle pulse, arms one injection
+``cfg_inject_double``        in      1      double-bit injection, taken with the arm
+``ord_start``                out     1      a packet was admitted
+``ev_packet``                out     1      counter events, one pulse each
+``ev_truncated``             out     1
+``ev_error``                 out     1
+``ev_ecc_corrected``         out     1      per word read
+``ev_ecc_uncorrectable``     out     1      per word read
+``rec_valid``                out     1      one record a cycle at most, against credit
+``rec_data``                 out     114    record above
+``rec_credit``               in      2      0 to 2 prefetch entries freed this cycle
+``rd_valid``                 in      1      a read this cycle
+``rd_empty``                 in      1      with ``rd_valid``, an empty read
+``rd_addr``                  in      7      word address
+``rd_data_valid``            out     1
+``rd_data``                  out     512    corrected data
+``rd_fatal``                 out     1      an uncorrectable group in this word
+``free_ptr``                 in      8      the top's free pointer for this lane
+``release_count``            in      2      0 to 2 packets released this cycle
+===========================  ======  =====  ===========================================
+
+Counts of up to two on ``rec_credit`` and ``release_count`` are there for the
+ECO, so the frozen lanes serve both revisions.
+
+
+Top level
+=========
+
+Arrival-order queue
+-------------------
+
+``u_order_queue`` holds ``ORDER_DEPTH`` two-bit port numbers. It writes up to
+four entries a cycle from the lanes' ``ord_start`` pulses, lowest port first.
+The pulses reach the top with equal latency from all lanes, so starts in the
+same cycle keep the port order. The queue is banked even and odd. Its output
+stage holds four entries in registers and is refilled up to two a cycle, so
+the head and the next entry are always registers. Because a lane admits
+at most ``LANE_PACKETS`` packets, the queue cannot overflow.
+
+Read engine
+-----------
+
+``u_read_engine`` holds a prefetch FIFO of ``REC_CREDITS`` records for each
+lane, which covers the credit round trip, so one lane alone can supply a
+record every cycle. The first two records of each lane are registers, and two
+can be retired in one cycle.
+
+Each cycle the engine sends one read. It is the next read of the current
+packet, or, once that packet has no read left, the first read of the next
+packet, which is the decision. The decision loop is one cycle and is not
+pipelined. In it:
+
+* the queue head names the lane, and that lane's first record must be
+  present,
+* both egress FIFOs must have credit,
+* the read pointer is loaded from the record's start and the beat count from
+  its end and length,
+* the first read, or an empty read, is sent,
+* the queue entry and the record are retired, with a credit back to the lane,
+* the finished packet's lane gets its free pointer set to that packet's end
+  pointer, one edge after its last read.
+
+The free pointer is loaded, not incremented, so two releases in one cycle
+need only a priority select. A zero-length or fully truncated packet is still
+sent as one empty read, so the packet and record streams stay in step.
+
+The loop must keep at least 10% of the period (100 ps) as slack at the slow
+corner, and spare area is left around the read engine for the ECO. Any later
+restructuring of the loop must keep the cycle-by-cycle behavior of all ports
+(see `Lockstep comparison`_).
+
+Crossbar and egress
+-------------------
+
+``u_crossbar`` is a pipelined 4:1 tree. Lanes 0 and 1 are muxed beside their
+east edges, lanes 2 and 3 beside theirs, and the final 2:1 stands at the
+egress FIFO. The beat description (port, last, byte count) travels with the
+read so that data and description meet at the final level, where ``tkeep``
+is formed and bytes past the end are cleared.
+
+``u_egress_fifo`` is 64 words deep. Ten macros hold the packet beat (512 data,
+64 keep, last and 3 user bits, 580 of 640 bits) and two hold records. Each
+stream has a separate read side, ``tready`` and a three-entry output
+stage at the east edge. A macro read takes one cycle to issue and one to
+return, so each side issues reads from the count of words held plus reads in
+flight. Two entries would give two beats in three cycles after a stall (DR-2).
+A stream bypasses its macros only when they and their reads in flight are
+empty. The read engine issues only against credit for both FIFOs (64 each).
+
+Registers and register port
+---------------------------
+
+``u_registers`` runs on ``clk`` and holds the port enables, the counters and
+the error injection control. ``u_axil_slave`` runs on ``lite_clk`` and hands
+each transfer to the register block over synchronous paths. The ``clk``
+domain follows the phase of ``lite_clk`` from a toggle register in the
+``lite_clk`` domain and takes each request once, on the first ``clk`` edge
+after the ``lite_clk`` edge that launched it (DR-11). Status that goes the
+other way is held, not pulsed.
+
+
+Pipeline and latency
+====================
+
+The latency limit is 13 cycles from the ingress beat that closes a record to
+that packet's first egress beat, with the block idle. The interface
+specification defines how it is counted at the ports. The plan takes 12
+cycles, which leaves one spare for the ECC decode or a wire if timing needs
+it (DR-9).
+
+=====  ==========================================================================
+Edge   Stage
+=====  ==========================================================================
+0      lane input register takes the record beat
+1      decode
+2      record complete in the lane record output register (FIFO bypassed)
+3      top prefetch register
+4      decision, top read register
+5      lane read address register
+6      macro read
+7      ECC corrected data
+8      lane read data output register
+9      crossbar first level
+10     crossbar final level, egress FIFO bypass
+11     output stage, ``tvalid`` on the pins in cycle 12
+=====  ==========================================================================
+
+The last data word of a packet must be in its macro before the read at edge
+6. The terminate beat comes at least one cycle before the record beat, so
+the lane's write path may take up to six edges from its input register to
+the macro write.
+
+``FIGURE idle_latency_cycles`` from the bench gives the measured figure.
+
+
+Clocking
+========
+
+``clk`` (1.0 ns) is the core clock. ``lite_clk`` (2.0 ns) clocks the AXI4-Lite
+slave. It is divided from ``clk`` outside the block with rising edges aligned,
+so the paths between the two domains are synchronous and are timed in one
+``clk`` period. The SDC declares the two clocks as related.
+
+The top tree starts at the ``clk`` pin on the north edge. It drives the top's
+registers, the clock gates of its twelve macros and the four lane clock pins.
+The lane clock pins are taken from an earlier point of the tree, about one
+lane insertion delay ahead of the top's leaves, so that lane and top
+registers see the same arrival. The lane insertion delay is measured on the
+built lane and sets the tap point. Flat timing across the hierarchy checks
+the result.
+
+Each macro clock (``rclk`` and ``wclk``) passes a clock gate enabled by its
+read or write enable, with ``scan_en`` as its test enable. The kit's Liberty
+charges 1.345 pJ on every edge of both clocks, so an ungated macro would draw
+about 5.5 mW (DR-6). The gates join the register tree after it is built.
+
+``lite_clk`` has its own small tree. Its leaves are balanced against the
+``clk`` leaves near the register block, because the crossing paths have only
+one ``clk`` period.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
+domain. Both are asynchronous and active low at the pins. Each passes a
+two-stage synchronizer, and the logic behind uses synchronous resets only
+(ASAP7 has no scan flip-flop with an asynchronous reset). The interface
+specification says what each reset does at the ports.
+
+The ``clk`` reset is stretched and distributed by ``u_reset`` as below. Edge 1
+is the first ``clk`` edge at which the synchronizer samples the pin low (for
+assertion) or high (for release). The edges come from the RTL and are checked
+by the bench at the ports.
+
+=====  ======================================  =================================================
+Edge   Assertion                               Release
+=====  ======================================  =================================================
+1      synchronizer first stage                synchronizer first stage
+2      synchronizer output                     synchronizer output, stretch count starts
+3      early reset, register port closes       early reset held by the stretch count
+4      middle stage                            held
+5      lane reset register                     held
+6      core reset, lane edge registers         early reset ends
+7      top and lanes take their reset values   middle stage ends
+8                                              lane reset register ends
+9                                              core reset and lane edge registers end
+10                                             top and lanes run, register port may open
+=====  ======================================  =================================================
+
+The stretch count reloads while the synchronized pin is low, so a pulse seen
+on one edge still gives four cycles of reset at the top and the lanes
+(DR-10). The lanes and the top leave reset on the same edge, never the top
+first, so no stale queue entry can meet a lane's records.
+
+The register port is closed while the early reset or the core reset is
+active. It closes at the early reset, three edges before the register block
+is reset. A transfer whose ready was raised just before the port closed
+completes one ``lite_clk`` cycle later and reaches the register block on the
+following ``clk`` edge, while the block is still running (DR-5). Keeping the
+port closed until the core reset has ended makes the release safe at either
+``lite_clk`` phase (DR-16).
+
+The ``lite_clk`` reset has a separate two-stage synchronizer and one more
+register. The slave stops accepting transfers once the synchronizer output
+is low, and takes its reset values two ``lite_clk`` edges later.
+
+
+Modes and scan
+==============
+
+There are two modes. In ``func`` the clocks run at their periods and
+``scan_en`` is 0. In ``shift`` both clocks run at 10 ns (100 MHz) and
+``scan_en`` is held at 1.
+
+Every flip-flop is a scan flip-flop, and every clock gate has ``scan_en`` on
+its test enable. Chains stay within one clock domain and no chain is longer
+than about 1,000 flip-flops. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0. The chains are stitched in the layout.
+
+============================  ===========================================================
+Chains                        Top scan port bits
+============================  ===========================================================
+lane p, 8 on ``clk``          ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``, straight to the lane
+top, 8 on ``clk``             ``[39:32]``
+top, 1 on ``lite_clk``        ``[40]``
+============================  ===========================================================
+
+Eight chains of about 1,000 cover a lane of up to 8,000 flip-flops and the
+top's ``clk`` registers (about 7,200 planned). The first synthesis counts the
+flip-flops and sets the chain lengths. The reset synchronizer flip-flops are
+not scan flip-flops and stay off the chains.
+
+
+Floorplan
+=========
+
+The sizes below are derived from the planned cell counts and are fixed from
+the first synthesis. ASAP7 rows are 0.27 um high and sites 0.054 um wide. The
+average cell area is taken as 0.14 um², a mix of about one scan flip-flop
+(``SDFHx1``, 0.36 um²) to five gates of about 0.09 um².
+
+Lane outline
+------------
+
+===========================================  ==============
+Item                                         Value
+===========================================  ==============
+standard cells, 22,000 at 0.14 um²           3,080 um²
+macros, 11 at 8.36 x 33.6 um                 3,090 um²
+cells and macros                             6,170 um²
+core area at 53% utilization                 11,640 um²
+core, near square                            108.0 x 108.0 um
+utilization of that core                     52.9%
+die, with a 1.08 um (four-row) margin        110.16 x 110.16 um
+===========================================  ==============
+
+The 108 um core is 400 rows of 2,000 sites.
+
+Lane macros
+-----------
+
+Each ``fakeregfile_128x64`` has all its signal pins on one long edge, on M4
+(the west edge at R0). The eleven macros stand in four columns of at most
+three, in two facing pairs. The western column of each pair is placed MY and
+the eastern R0, so both face the register channel between them.
+
+Each channel holds the write registers and the corrected read registers of
+its six macros, about 770 scan flip-flops (280 um²) and about 200 um² of
+correction logic. At 40% local density along the 100.8 um of three stacked
+macros that needs 11.9 um, and the two 1.08 um macro halos bring it to about
+14 um. It is set to 14.04 um (260 sites).
+
+======================================================  =========
+Item                                                    Width, um
+======================================================  =========
+west band (ingress logic)                               23.22
+column A, MY, packet buffer                             8.36
+channel                                                 14.04
+column B, R0, packet buffer                             8.36
+column C, MY, packet buffer (back to back with B)       8.36
+channel                                                 14.04
+column D, R0, record FIFO                               8.36
+east band (read-out and record logic)                   23.26
+total                                                   108.00
+======================================================  =========
+
+Columns are filled from the north edge of the core, with 3.51 um (13 rows)
+between macros, so a full column spans 107.82 um. Column D holds the two
+record FIFO macros in its northern places. Each macro has a 1.08 um halo.
+
+Lane pins
+---------
+
+The ingress pins (``rx_*``) are on the west edge, byte 0 at the north. Every
+other pin is on the east edge. From north to south that is read data, then
+``clk``, ``rst`` and ``scan_en``, then records, reads, releases, events and
+settings, then the scan chains. All lane pins are on M4.
+
+Top outline
+-----------
+
+The four lanes stand in one column on the west edge, lane 0 at the north,
+all placed R0. The die height follows from the column, and the width from the
+west channel, the lanes and the egress path.
+
+===============================================================  ==========
+Item                                                             Value, um
+===============================================================  ==========
+four lanes                                                       440.64
+five gaps (die edge, between lanes, die edge) of 7.02 (26 rows)  35.10
+die height                                                       475.74
+west channel (ingress port buffers)                              9.72
+lane                                                             110.16
+crossbar and read engine band                                    44.38
+egress FIFO west column, MY                                      8.36
+egress FIFO channel                                              7.02
+egress FIFO east column, R0                                      8.36
+output stages                                                    12.00
+die width                                                        200.00
+===============================================================  ==========
+
+Every channel is at most 12 um wide. The bands east of the lanes hold, from
+north to south, the register port and register block, then the read engine
+and the queue at mid-height beside the final crossbar level, and the first
+crossbar levels beside each pair of lanes.
+
+The crossbar band is set by the read engine, queue and prefetch (about 4,700
+flip-flops, about 2,600 um² with their logic, at 60% over the middle 100 um)
+at about 43 um, and it takes the remaining 44.38 um. Just north of the final
+crossbar level about 820 wires run along the band: the 514 bits of the
+northern half of the crossbar, 228 record bits and about 80 control and event
+bits of lanes 0 and 1. Half of the M3, M5 and M7 tracks (about 32 a
+micrometre) carry them in about 26 um, so the band is not wire bound.
+
+The egress FIFO stands in two facing columns of six ``fakeregfile_64x64``,
+each 6 x 28.0 um plus five 1.08 um gaps (173.4 um), centered on the egress
+pins. Its channel holds 768 write register bits (280 um²), which at 40%
+density and with the two halos needs 6.2 um, and it is set to 7.02 um (130
+sites). The output stages (2,124 scan flip-flops with their selects, about 1,240 um²) at
+60% density along the 173.4 um column need 11.9 um, so the band is 12 um.
+
+The top's standard cells cover less than 10% of the area east of the lanes.
+The die height is set by the lane column and the width by the egress path,
+and the spare area serves the ECO.
+
+Top pins
+--------
+
+===================================================  ======================================
+Pins                                                 Edge
+===================================================  ======================================
+``rxP_*`` (145 a port)                               west, beside lane p, in bit order
+``m_axis_pkt_*``, ``m_axis_rec_*`` (712)             east, centered, in FIFO bit order
+``s_axil_*`` (98)                                    north, above the register block
+``clk``, ``rst_n``, ``lite_clk``, ``lite_rst_n``     north
+``scan_en``, ``scan_in``, ``scan_out`` (83)          south
+===================================================  ======================================
+
+
+Power grid
+==========
+
+The lane grid has M1 and M2 rails along the rows and M5 and M6 straps. Its
+supply pins are its M6 straps. The M5 straps drop onto the macros' M4 supply
+bars through the halos. Lanes route on M1 to M6.
+
+The top uses the same rails and M5 and M6 straps outside the lanes, and adds M7
+straps across the die. These are its supply pins and drop onto the lanes' M6
+pins. The top routes on M1 to M7.
+
+Static IR drop is limited to 3% of the supply per rail. Because the drops of
+the two levels add, each level gets 1.5%, the lane from its M6 pins to its
+cells and the top from its M7 pins to its cells and to the lane pins.
+
+The sign-off power adds an estimated 1.0 mW for each ``fakeregfile_128x64``
+(11 mW a lane) and 0.8 mW for each ``fakeregfile_64x64`` (9.6 mW at the top)
+to what their typical-only Liberty gives. Power and drop are therefore
+estimates. The workload run gives the activity.
+
+At most 25% of the cells of each level are SLVT, for the card's power budget.
+
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers. The top's budgets
+are the locked limits, listed in the integration notes. These are the inputs
+to the lane budgets below: 0.40 ns on ingress, 0.45 ns on the egress outputs
+and both ``tready`` inputs, and 1.1 ns on AXI4-Lite.
+
+The lane budgets are derived here as planning figures, to be confirmed after
+placement. Every signal that crosses a lane edge, other than the ingress, has
+a register on both sides, and the lane clock pins are taken early so both
+registers see the same arrival. The wire between them then gets a whole
+cycle, less the registers and margins.
+
+=========================================================  ========
+Item, slow corner                                          ns
+=========================================================  ========
+period                                                     1.000
+setup uncertainty                                          0.030
+launch clock to output (``SDFHx1``, moderate load)         0.110
+capture setup                                              0.040
+5% OCV derate on the path                                  0.050
+left for pin buffers and wire                              0.770
+=========================================================  ========
+
+The longest lane-edge net runs about 250 um, from a lane pin at the far end
+of the column to the read engine at mid-height. At a planning rate of 0.15 ns
+per 100 um of buffered wire it takes 0.38 ns. The configuration and reset
+nets start at the register block in the north and would reach lane 3 after
+about 450 um (0.68 ns), so their top registers must be placed within about
+400 um of the lane pins.
+
+The lane keeps 0.25 ns inside for its pin buffer and edge register, and gives
+the rest of the cycle outside.
+
+====================================================  ==============  ==============
+Lane ports                                            ``func``, ns    ``shift``, ns
+====================================================  ==============  ==============
+registered inputs (``rst``, ``cfg_*``, ``rd_*``,      0.75            5.0
+``rec_credit``, ``free_ptr``, ``release_count``)
+registered outputs                                    0.75            5.0
+``rx_*``                                              0.45            5.0
+``scan_en``, ``scan_in``, ``scan_out``                                5.0
+====================================================  ==============  ==============
+
+The ``rx_*`` budget is the top's 0.40 ns plus 0.05 ns for the port buffer and
+the west channel. In ``shift`` each lane port gets the top's 4.0 ns plus 1.0
+ns for the route across the die. Minimum delays are 0 ns. Inputs are driven
+by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF, as at the top.
+
+A check of the inside share, with the lane's 0.75 ns input budget: 0.75 plus
+0.04 (pin buffer), 0.04 (setup) and 0.03 (uncertainty) gives 0.86 ns, and
+0.11 (clock to output), 0.04 and 0.03 plus 0.75 gives 0.93 ns for an output.
+Both meet the 1.0 ns period.
+
+
+The discard ECO
+===============
+
+After netlist freeze one functional ECO is taken at the top. A new control
+bit (CONTROL bit 8) enables a discard rule in the decision loop. When the bit
+is set, a packet whose record has the error or truncated flag is released
+unread, its record is dropped, and the next packet issues in the same cycle.
+At most one packet is discarded in a decision. A flagged packet that is next
+in line is not issued in that cycle and is discarded at the following
+decision. The interface specification gives the rule at the ports.
+
+The lanes' databases and the top clock tree are frozen. Up to 300 top cells
+may be added or moved. New flip-flops join existing clock leaves and scan
+chains. The ECO is a script on the frozen top database, with its RTL change
+as a patch in ``eco/``, and it is signed off by ``signoff/cib_eco.toml``.
+
+Gate estimate
+-------------
+
+The rule needs the logic below. The count uses two-input gates and 2:1
+muxes.
+
+================================================================  =====  =====  ============
+Logic                                                             Gates  Flops  In the base
+================================================================  =====  =====  ============
+discard bit, write enable and read-back                           3      1      no
+copy of the bit beside the read engine                            0      1      no
+flag test on the head record (4:1 select of 2 flags, OR, AND)     8             no
+flag test on the next record                                      3             no
+head and next entry on one lane (2-bit compare)                   3             yes
+next packet ready (its record present, first or second)           8             yes
+issue choice (head, or discard and next)                          5             yes
+issue lane (2-bit 2:1)                                            2             yes
+second record select, one control                                 2             yes
+record retire counts, 0 to 2 for each lane                        16            yes
+queue retire count, 0 to 2                                        2             yes
+second release and free pointer select, each lane                 16            yes
+buffers on the discard net                                        8             no
+total                                                             76     2
+================================================================  =====  =====  ============
+
+The rule therefore takes about 80 gates and two flip-flops, well inside the
+300-cell budget. The rest of the budget covers cells moved or resized around
+the read engine and hold buffers on the two new flip-flops.
+
+What the base keeps
+-------------------
+
+The base does not discard, so it retires at most one record and one queue
+entry and releases at most one packet in a cycle. Left alone, synthesis
+would see those controls as constant and remove the logic behind them. The
+ECO would then have to rebuild it, and the second record select alone is 114
+bits of a 4:1 lane select and a 2:1 between first and second record, about
+456 cells (DR-14).
+
+The base RTL therefore contains the whole rule behind one discard net, which
+is driven by a ``cib_tie_low`` instance (a kept ``TIELOx1_ASAP7_75t_R``).
+Synthesis cannot see through the tie cell, so the second retire, second
+record and second release paths survive. The ECO replaces the tie's output
+with the discard bit ANDed with the flag test, and adds the next-record flag
+test to the issue choice. That is the "no" rows of the table, about 22 gates
+and two flip-flops.
+
+A trial ECO on the base netlist is to be run before RTL freeze to count the
+cells it adds and moves. Its result is recorded in ``runs/``.
+
+
+Verification plan
+=================
+
+The bench is a self-checking top-level testbench written from the interface
+specification, apart from the RTL. It checks all ports against a
+SystemVerilog reference model and runs once for each of the twelve runs
+below. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``+test=workload``
+     - 64-byte frames on all four ports, one every six cycles, ``tready`` high
+       on both streams. Gives the activity for power.
+     - ``line_rate_pct``, data, records, order
+   * - ``+test=drain``
+     - a backlog of single-beat packets built with both ``tready`` low, then
+       ``tready`` high
+     - ``drain_rate_pct``, order
+   * - ``+test=latency``
+     - one 64-byte frame into the idle block on each port in turn
+     - ``idle_latency_cycles`` (the largest)
+   * - ``+test=mixed``
+     - frames of 64, 65, 96, 1518 and 9,000 bytes on all ports, random
+       ``tready`` on both streams (also the lockstep stimulus)
+     - data, records, order, AXI4-Stream rules
+   * - ``+test=rules``
+     - every stream rule break, inside and outside packets, on enabled and
+       disabled ports, and several breaks in one episode
+     - dropped beats, closed packets, ERRORS
+   * - ``+test=admission``
+     - enable and disable in mid-packet, a start on a disabled port enabled
+       before the packet ends, a lane full of held packets, a packet of 8,192
+       bytes and one of 9,000 bytes into an empty lane followed by normal
+       traffic on that port
+     - PACKETS, TRUNCATED, ERRORS, delivery, no count for a disabled port
+   * - ``+test=ecc``
+     - single and double injection on each lane, a second arm before the word
+       is written, arms on two lanes
+     - corrected data, ``tuser`` flag, ECC counters, exactly one word per arm
+   * - ``+test=registers``
+     - every register, reset values, strobes, unused offsets, writes to
+       read-only registers, a write and a read presented together, counter
+       reads during traffic
+     - read values, response timing, OKAY responses
+   * - ``+test=reset_core``
+     - ``rst_n`` in mid-traffic, a one-cycle pulse, transfers in flight, a
+       transfer presented from the first cycle after the pulse, at both
+       ``lite_clk`` phases
+     - flush, counters cleared, ports disabled, streams restarted, the
+       transfer taken once
+   * - ``+test=reset_lite``
+     - ``lite_rst_n`` alone in mid-traffic with transfers in flight, a
+       transfer presented from the first cycle after
+     - traffic, enables and counters kept, no response for a cut transfer
+   * - ``+test=stalls``
+     - independent random ``tready``, a long stall on one stream, record
+       FIFO bypass and credit exhaustion cases
+     - no loss, order, records paired with packets
+   * - ``+test=zero``
+     - zero-length and fully truncated packets, alone and between others,
+       with an injection armed
+     - empty beats, records, injection still armed afterwards
+
+Figures
+-------
+
+The bench prints each figure as ``FIGURE name value``. The sign-off run reads
+them as ``bench_name`` and holds them to the goals.
+
+=========================  ==============================================================  ========  ========
+Figure                     Definition                                                      Goal      Planned
+=========================  ==============================================================  ========  ========
+``line_rate_pct``          packets delivered intact as a percentage of the packets         >= 100    100
+                           offered, in the workload run
+``drain_rate_pct``         packet stream handshakes per cycle as a percentage, from the    >= 100    100
+                           first handshake after ``tready`` rises to the last beat of
+                           the backlog
+``idle_latency_cycles``    as defined in the interface specification, the largest over     <= 13     12
+                           the four ports
+=========================  ==============================================================  ========  ========
+
+A packet is delivered intact when its bytes, ``tkeep``, ``tlast``, ``tuser``
+and record all match the reference model.
+
+Lockstep comparison
+-------------------
+
+The first complete read engine is kept unchanged in the repository as the
+lockstep reference. After any restructuring of the decision loop, the top is
+built twice, once with each read engine, and both run the ``+test=mixed``
+stimulus with the same seed. All output ports are compared in each cycle.
+The result is a count of mismatching cycles, which must be 0, and it is
+delivered with the hand-off. In the ECO revision the comparison runs with the
+discard bit clear, against the base.
+
+ECO revision
+------------
+
+The ECO's bench patch adds discard cases with the bit set: flagged packets
+back to back in one lane and across lanes, a flagged packet next in line, and
+the bit changed while idle. A discarded packet must be absent from both
+streams, and the other packets must be delivered in order.
+
+Protocol model
+--------------
+
+The record and release protocol between the lanes and the read engine
+(admission, record FIFO and bypass, credits, order queue, decision, free
+pointer) is model-checked cycle by cycle at the smallest size at which
+requests collide, two lanes with a buffer of a few words. ``make model`` runs
+it outside CI. It checks that each packet meets its record, that records
+keep their order, that no word is written before it is freed, and that some
+path from every state empties the block. Each counterexample becomes a bench
+case.
+
+Sign-off and other checks
+-------------------------
+
+The sign-off run checks the bench on the RTL and on the netlists, coverage
+and mutants, equivalence, crossings, timing in both modes at the slow and
+fast corners, the layout, the power grid, static IR drop, DRC and LVS. The
+project's scripts add a scan shift simulation through each chain, a
+short four-state simulation in which no control output is unknown after
+reset, and flat timing across the hierarchy.
