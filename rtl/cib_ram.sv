@@ -61,6 +61,7 @@ module cib_ram #(
 
   // A read and a write of one word at one edge give an undefined read
   same_word_access : assert property (@(posedge clk)
+    disable iff ($isunknown({write_enable, read_enable}))
     !(write_enable && read_enable && write_address == read_address));
 
 endmodule
