@@ -1,0 +1,132 @@
+# Top level constraints
+
+# Read a setting from Tcl or the environment
+proc sdc_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Select the mode, func unless one is set
+set mode [sdc_setting SIGNOFF_MODE func]
+if {$mode ni {func shift}} {
+  error "cib.sdc: unknown mode $mode"
+}
+
+# Clocks
+# lite_clk is divided from clk outside the block with its rising edges on those of clk. Both waveforms
+# start at 0, so the timer relates the two clocks and times every crossing between them as synchronous.
+create_clock -name clk -period [dict get {func 1000 shift 10000} $mode] [get_ports clk]
+create_clock -name lite_clk -period [dict get {func 2000 shift 10000} $mode] [get_ports lite_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the register files twice as much, since their Liberty is typical only.
+# The lanes' macros are named too, for flat timing across the hierarchy.
+set typical_only [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Hold scan_en at 0 in functional mode and at 1 while the chains shift.
+# The tester changes it only with the clocks stopped, so its own edges are not timed.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# Hold scan_in at 0 in functional mode. With scan_en at 0 it reaches only deselected scan inputs,
+# so its value never matters there.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_in*]
+}
+
+# Port groups
+set ingress_inputs [get_ports rx*]
+set egress_inputs [get_ports {m_axis_pkt_tready m_axis_rec_tready}]
+set egress_outputs [get_ports -filter "direction == output" m_axis_*]
+set lite_inputs [get_ports -filter "direction == input" s_axil_*]
+set lite_outputs [get_ports -filter "direction == output" s_axil_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 4 $egress_outputs
+set_load 4 [get_ports scan_out*]
+set_load 10 $lite_outputs
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set lite_outside [at_mean_arrival lite_clk]
+
+# Ingress from the MAC
+set ingress_budget [dict get {func 400 shift 4000} $mode]
+set_input_delay {*}$core_outside -max $ingress_budget $ingress_inputs
+set_input_delay {*}$core_outside -min 0 $ingress_inputs
+
+# Egress to the DMA engine
+set egress_budget [dict get {func 450 shift 4000} $mode]
+set_input_delay {*}$core_outside -max $egress_budget $egress_inputs
+set_input_delay {*}$core_outside -min 0 $egress_inputs
+set_output_delay {*}$core_outside -max $egress_budget $egress_outputs
+set_output_delay {*}$core_outside -min 0 $egress_outputs
+
+# AXI4-Lite register port
+set lite_budget [dict get {func 1100 shift 4000} $mode]
+set_input_delay {*}$lite_outside -max $lite_budget $lite_inputs
+set_input_delay {*}$lite_outside -min 0 $lite_inputs
+set_output_delay {*}$lite_outside -max $lite_budget $lite_outputs
+set_output_delay {*}$lite_outside -min 0 $lite_outputs
+
+# Scan chains
+# Chains 0 to 39 shift on clk (0 to 31 pass through the lanes) and chain 40 on lite_clk.
+if {$mode eq "shift"} {
+  set core_scan {}
+  for {set chain 0} {$chain < 40} {incr chain} {
+    lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set core_scan_inputs [get_ports -filter "direction == input" $core_scan]
+  set core_scan_outputs [get_ports -filter "direction == output" $core_scan]
+  set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+  set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_input_delay {*}$lite_outside -max 4000 [get_ports {scan_in[40]}]
+  set_input_delay {*}$lite_outside -min 0 [get_ports {scan_in[40]}]
+  set_output_delay {*}$lite_outside -max 4000 [get_ports {scan_out[40]}]
+  set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[40]}]
+}
+
+# Find the scan outputs that a chain drives. Until the chains are stitched they are tied low, or come
+# from a lane view without chain arcs.
+set chain_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[llength [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $port -flat -startpoints_only]]]} {
+    lappend chain_outputs $port
+  }
+}
+
+# Give the chain outputs a delay in functional mode and cut them there: the tester reads scan_out
+# only while the chains shift. The lite_clk chain is referred to clk as well, since it is cut too.
+if {$mode eq "func" && [llength $chain_outputs]} {
+  set_output_delay {*}$core_outside -max 0 $chain_outputs
+  set_output_delay {*}$core_outside -min 0 $chain_outputs
+  set_false_path -to $chain_outputs
+}
+
+# Asynchronous resets
+# rst_n and lite_rst_n each enter a two-flop synchronizer. Each pin is referred to its synchronizer's clock,
+# and its path is bounded to that clock's functional period instead of a budget. Hold is left out, because
+# the synchronizer, not the timer, settles the edge on which a change is taken.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock lite_clk [get_ports lite_rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports lite_rst_n]
+set_false_path -hold -from [get_ports lite_rst_n]
