@@ -1,0 +1,17 @@
+# Layout picture from DEF
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells and macros without supply and signal wires
+set options {}
+foreach option {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Misc/Instances/Names"} {
+  lappend options -display_option [list $option false]
+}
+
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image {*}$options -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+puts "Wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,51 @@
+# Top macro placement
+
+source [file join [file dirname [info script]] top_plan.tcl]
+
+# Lanes in one column on the west edge, lane 0 at the north
+set lanes [instances_of cib_lane]
+if {[llength $lanes] != 4} {
+  utl::error FLW 922 "Expected 4 lanes, found [llength $lanes]."
+}
+set index 0
+foreach entry $lanes {
+  lassign [lane_place $index] x y orient
+  puts "Lane [lindex $entry 0] at ($x, $y) $orient"
+  place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orient
+  [lindex $entry 1] setPlacementStatus FIRM
+  incr index
+}
+
+# Egress FIFO macros in bit order from the north
+set fifo [instances_of fakeregfile_64x64]
+if {[llength $fifo] != 12} {
+  utl::error FLW 923 "Expected 12 fakeregfile_64x64 macros, found [llength $fifo]."
+}
+set index 0
+foreach entry $fifo {
+  lassign [fifo_place $index] x y orient
+  puts "Macro [lindex $entry 0] at ($x, $y) $orient"
+  place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orient
+  [lindex $entry 1] setPlacementStatus FIRM
+  incr index
+}
+
+# Keep the arrival-order queue at mid-height beside the read engine, since the lanes'
+# start pulses would otherwise spread its rows over the whole column
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [engine_region 90.0] left bottom right top
+set region [odb::dbRegion_create $block order_queue]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+set group [odb::dbGroup_create $region order_queue]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_order_queue.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 924 [format "Region for %d order queue cells from (%.1f, %.1f) to (%.1f, %.1f)" \
+  $members $left $bottom $right $top]
