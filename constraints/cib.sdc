@@ -85,10 +85,10 @@ set_output_delay {*}$lite_outside -max $lite_budget $lite_outputs
 set_output_delay {*}$lite_outside -min 0 $lite_outputs
 
 # Scan chains
-# Chains 0 to 39 shift on clk (0 to 31 pass through the lanes) and chain 40 on lite_clk.
+# Chains 0 to 27 shift on clk (0 to 15 pass through the lanes) and chain 28 on lite_clk.
 if {$mode eq "shift"} {
   set core_scan {}
-  for {set chain 0} {$chain < 40} {incr chain} {
+  for {set chain 0} {$chain < 28} {incr chain} {
     lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set core_scan_inputs [get_ports -filter "direction == input" $core_scan]
@@ -97,10 +97,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -min 0 $core_scan_inputs
   set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
   set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-  set_input_delay {*}$lite_outside -max 4000 [get_ports {scan_in[40]}]
-  set_input_delay {*}$lite_outside -min 0 [get_ports {scan_in[40]}]
-  set_output_delay {*}$lite_outside -max 4000 [get_ports {scan_out[40]}]
-  set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[40]}]
+  set_input_delay {*}$lite_outside -max 4000 [get_ports {scan_in[28]}]
+  set_input_delay {*}$lite_outside -min 0 [get_ports {scan_in[28]}]
+  set_output_delay {*}$lite_outside -max 4000 [get_ports {scan_out[28]}]
+  set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[28]}]
 }
 
 # Find the scan outputs that a chain drives. Until the chains are stitched they are tied low, or come

@@ -59,9 +59,9 @@ Constant                    Value                               Use
 ``ORDER_DEPTH``             512 planned, 256 to 512 accepted    arrival-order queue entries
 ``LANE_PACKETS``            ``ORDER_DEPTH``/4                   packets a lane may hold
 ``REC_CREDITS``             8                                   prefetch records per lane
-``LANE_SCAN_CHAINS``        8                                   scan chains of one lane
-``TOP_SCAN_CHAINS``         9                                   the top's chains (8 ``clk``, 1 ``lite_clk``)
-``SCAN_CHAINS``             41                                  scan port width of the top
+``LANE_SCAN_CHAINS``        4                                   scan chains of one lane
+``TOP_SCAN_CHAINS``         13                                  the top's chains (12 ``clk``, 1 ``lite_clk``)
+``SCAN_CHAINS``             29                                  scan port width of the top
 ==========================  ==================================  ==========================================
 
 ``ORDER_DEPTH`` moves area more than any other parameter. Its final value is
@@ -131,7 +131,7 @@ Port                         Dir     Width  Use
 ``clk``                      in      1      core clock
 ``rst``                      in      1      synchronous, active high, from a top register
 ``scan_en``                  in      1
-``scan_in``, ``scan_out``    in/out  8      ``LANE_SCAN_CHAINS``
+``scan_in``, ``scan_out``    in/out  4      ``LANE_SCAN_CHAINS``
 ``rx_valid``                 in      1      west edge
 ``rx_data``                  in      128    west edge
 ``rx_ctrl``                  in      16     west edge
@@ -359,14 +359,14 @@ than about 1,000 flip-flops. In the RTL ``scan_in`` is unread and
 ============================  ===========================================================
 Chains                        Top scan port bits
 ============================  ===========================================================
-lane p, 8 on ``clk``          ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``, straight to the lane
-top, 8 on ``clk``             ``[39:32]``
-top, 1 on ``lite_clk``        ``[40]``
+lane p, 4 on ``clk``          ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``, straight to the lane
+top, 12 on ``clk``            ``[27:16]``
+top, 1 on ``lite_clk``        ``[28]``
 ============================  ===========================================================
 
-Eight chains of about 1,000 cover a lane of up to 8,000 flip-flops and the
-top's ``clk`` registers (about 7,200 planned). The first synthesis counts the
-flip-flops and sets the chain lengths. The reset synchronizer flip-flops are
+The first synthesis counted 2,160 flip-flops in a lane and 9,582 at the top,
+so four lane chains hold about 540 each and twelve top ``clk`` chains about
+790 each. The reset synchronizer flip-flops are
 not scan flip-flops and stay off the chains.
 
 

@@ -7,8 +7,8 @@ package cib_pkg;
   localparam int REC_CREDITS = 8;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 9;
+  localparam int LANE_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 13;
   localparam int SCAN_CHAINS = 4 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Command bytes of the ingress stream
