@@ -46,3 +46,5 @@ endef
 define picture
 env QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -no_init -exit $(1) > $(2) 2>&1
 endef
+
+include tools/equivalence.mk
