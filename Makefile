@@ -135,3 +135,5 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+include tests/checks.mk

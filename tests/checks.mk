@@ -1,0 +1,1 @@
+# Project checks run in CI
