@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, with
+placement parasitics until routing. Area is standard-cell area without taps
+and macros. A dash means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - e94a762, aaecdf9
+     - both
+     - synthesis
+     - 0
+     - 0
+     - --
+     - --
+     - --
+     - 1,226 lane
+     - `First synthesis and ORDER_DEPTH <001_first_synthesis.rst>`_
+   * - 2
+     - ea5ee5f
+     - ``cib_lane``
+     - placement
+     - +88.6
+     - 0
+     - not timed
+     - --
+     - --
+     - 1,583
+     - `First placement <002_first_placement.rst>`_
+   * - 2
+     - ea5ee5f
+     - ``cib``
+     - placement
+     - +44.1
+     - 0
+     - not timed
+     - --
+     - --
+     - 6,739
+     - `First placement <002_first_placement.rst>`_
