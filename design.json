@@ -58,6 +58,7 @@
     "top": "cib_tb",
     "files": [
       "tb/cib_model_pkg.sv",
+      "tb/cib_stimulus_pkg.sv",
       "tb/cib_tb.sv"
     ],
     "inc": [],

@@ -46,6 +46,7 @@
       "rtl/cib_egress_fifo.sv",
       "rtl/cib.sv",
       "tb/cib_model_pkg.sv",
+      "tb/cib_stimulus_pkg.sv",
       "tb/cib_tb.sv"
     ],
     "inc": [],
