@@ -19,6 +19,11 @@ sdc = ["constraints/cib_lane.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The egress FIFO's macro, needed by the top's bench in which the lane is tested
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
