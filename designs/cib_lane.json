@@ -71,7 +71,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/cib_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
