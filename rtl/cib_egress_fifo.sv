@@ -43,7 +43,8 @@ module cib_egress_fifo #(
   assign beat_word = {beat_user, beat_last, beat_keep, beat_data};
 
   cib_stream_fifo #(
-    .WIDTH(BEAT_BITS)
+    .WIDTH(BEAT_BITS),
+    .CLEARED_BITS(BEAT_BITS - 512)
   ) u_packet (
     .clk(clk),
     .rst(rst),

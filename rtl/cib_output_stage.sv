@@ -1,6 +1,7 @@
 // Egress output stage
 module cib_output_stage #(
-  parameter int WIDTH = 580
+  parameter int WIDTH = 580,
+  parameter int CLEARED_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -51,11 +52,26 @@ module cib_output_stage #(
   assign consumed = from_behind || (from_load && behind_load);
   assign next_head = (behind_count != 2'd0) ? behind[behind_read] : load_data;
 
+  localparam int DATA_BITS = WIDTH - CLEARED_BITS;
+
   always_ff @(posedge clk) begin
     if (from_behind || from_load) begin
-      head <= next_head;
+      head[DATA_BITS-1:0] <= next_head[DATA_BITS-1:0];
     end
   end
+
+  // Clear the sideband bits in reset, so that tkeep, tlast and tuser are known before the first beat
+  generate
+    if (CLEARED_BITS > 0) begin : g_cleared
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head[WIDTH-1:DATA_BITS] <= '0;
+        end else if (from_behind || from_load) begin
+          head[WIDTH-1:DATA_BITS] <= next_head[WIDTH-1:DATA_BITS];
+        end
+      end
+    end
+  endgenerate
 
   always_ff @(posedge clk) begin
     if (rst) begin

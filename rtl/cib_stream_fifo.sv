@@ -1,6 +1,7 @@
 // Egress stream FIFO
 module cib_stream_fifo #(
-  parameter int WIDTH = 580
+  parameter int WIDTH = 580,
+  parameter int CLEARED_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -82,7 +83,8 @@ module cib_stream_fifo #(
   end
 
   cib_output_stage #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .CLEARED_BITS(CLEARED_BITS)
   ) u_output_stage (
     .clk(clk),
     .rst(rst),
