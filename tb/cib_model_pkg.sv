@@ -123,6 +123,7 @@ package cib_model_pkg;
     byte unsigned data[$];
     word_fault_t faults[$];
     int hidden_corrections;
+    int cut_option;
 
     function new(int serial, int port, longint cycle);
       this.serial = serial;
@@ -139,6 +140,7 @@ package cib_model_pkg;
       id = 0;
       timestamp = 0;
       hidden_corrections = 0;
+      cut_option = -1;
     endfunction
 
     function int length();
@@ -202,6 +204,7 @@ package cib_model_pkg;
     cib_packet current;
     cib_packet held[$];
     bit release_known;
+    bit tolerant;
     bit armed;
     bit armed_double;
     bit hidden_arm;
@@ -233,6 +236,7 @@ package cib_model_pkg;
       in_packet = 0;
       current = null;
       held.delete();
+      tolerant = 0;
       armed = 0;
       armed_double = 0;
       hidden_arm = 0;
@@ -290,14 +294,14 @@ package cib_model_pkg;
             return 1;
           if (held_packets(1) >= lane_packets)
             return 0;
-          return count > 0 && word_room_open();
+          return count > 0 && word_room_open() && !tolerant;
         end
         FRAMER_DATA: begin
           if (current == null || current.truncated)
             return 0;
           if (!packet_tail(beat, 0, count, ended))
             return 0;
-          return opens_word(current.data.size(), count) && word_room_open();
+          return opens_word(current.data.size(), count) && word_room_open() && !tolerant;
         end
         default:
           return 0;
@@ -355,12 +359,18 @@ package cib_model_pkg;
         if (current.truncated)
           return;
         if (current.data.size() % WORD_BYTES == 0) begin
-          if (word_room_open())
-            open_decisions++;
-          if (held_words(0) >= LANE_WORDS) begin
-            current.truncated = 1;
-            truncations++;
-            return;
+          if (tolerant && word_room_open()) begin
+            // Store as if the word was granted and settle the cut when the packet leaves
+            current.cut_option = current.data.size();
+            tolerant = 0;
+          end else begin
+            if (word_room_open())
+              open_decisions++;
+            if (held_words(0) >= LANE_WORDS) begin
+              current.truncated = 1;
+              truncations++;
+              return;
+            end
           end
           if (armed)
             current.faults.push_back(armed_double ? WORD_DOUBLE : WORD_SINGLE);
@@ -582,6 +592,20 @@ package cib_model_pkg;
       packet.delivered = 1;
       packet.delivered_cycle = cycle;
       lanes[packet.port].ecc_corrected += packet.hidden_corrections;
+    endfunction
+
+    // Settle a word whose grant was left open, from what the packet or record stream showed
+    function void settle_cut(cib_packet packet, bit cut);
+      if (cut) begin
+        while (packet.data.size() > packet.cut_option)
+          void'(packet.data.pop_back());
+        while (packet.faults.size() > (packet.cut_option + WORD_BYTES - 1) / WORD_BYTES)
+          void'(packet.faults.pop_back());
+        packet.truncated = 1;
+        lanes[packet.port].truncated++;
+        lanes[packet.port].truncations++;
+      end
+      packet.cut_option = -1;
     endfunction
 
     function void retire(longint cycle);

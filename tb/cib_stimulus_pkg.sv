@@ -4,7 +4,7 @@ package cib_stimulus_pkg;
   import cib_pkg::*;
   import cib_model_pkg::*;
 
-  localparam int BREAK_KINDS = 21;
+  localparam int BREAK_KINDS = 23;
 
   class cib_stimulus;
     ingress_beat_t queue [PORTS][$];
@@ -246,6 +246,28 @@ package cib_stimulus_pkg;
           append_partial(port, 12);
           queue[port].push_back(with_byte(data_beat(), 15, 8'hF0, 1));
           finish_partial(port, 2);
+        end
+        21: begin
+          // terminate in byte 11 after an idle byte in the data
+          append_partial(port, 1);
+          beat = data_beat();
+          beat = with_byte(beat, 4, CMD_IDLE, 1);
+          beat = with_byte(beat, 11, CMD_TERMINATE, 1);
+          for (int index = 12; index < BEAT_BYTES; index++)
+            beat = with_byte(beat, index, CMD_IDLE, 1);
+          queue[port].push_back(beat);
+          queue[port].push_back(next_record(port));
+        end
+        22: begin
+          // start beat with an unknown command before a terminate in byte 11
+          beat = idle_beat();
+          beat = with_byte(beat, 0, CMD_START, 1);
+          for (int index = 1; index <= 10; index++)
+            beat = with_byte(beat, index, 8'($urandom), 0);
+          beat = with_byte(beat, 10, 8'hC3, 1);
+          beat = with_byte(beat, 11, CMD_TERMINATE, 1);
+          queue[port].push_back(beat);
+          queue[port].push_back(next_record(port));
         end
         default: ;
       endcase

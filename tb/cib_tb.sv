@@ -28,6 +28,7 @@ module cib_tb;
   localparam int RECORD_STREAM = 1;
   localparam int ENABLE_SETTLE = 32;
   localparam int STREAM_RESET_CYCLES = 16;
+  localparam int SWEEP_TAIL = 12;
   localparam int ERROR_LIMIT = 12;
   localparam int LATENCY_LIMIT = 13;
   localparam int COUNTER_DELAY_MIN = 1;
@@ -523,6 +524,8 @@ module cib_tb;
     packet = model.order[packet_position];
     if (!packet.complete)
       fail($sformatf("%s leaves before its record was on the ingress", packet.describe()));
+    if (packet.cut_option >= 0 && packet_beat == (packet.cut_option < WORD_BYTES ? 0 : packet.cut_option / WORD_BYTES - 1))
+      model.settle_cut(packet, packet.cut_option == 0 ? pkt_tkeep == 0 : pkt_tlast === 1);
     packet.beat_contents(packet_beat, expected_data, expected_keep, uncorrectable);
     last = packet_beat == packet.beats() - 1;
     mask = '1;
@@ -571,6 +574,8 @@ module cib_tb;
     packet = model.order[record_position];
     if (!packet.complete)
       fail($sformatf("record of %s leaves before it was on the ingress", packet.describe()));
+    if (packet.cut_option >= 0)
+      model.settle_cut(packet, rec_tdata[99]);
     expected = packet.record_word();
     if (rec_tdata !== expected) begin
       fail($sformatf("record of %s: %h, expected %h", packet.describe(), rec_tdata, expected));
@@ -897,6 +902,7 @@ module cib_tb;
 
   // Mix frame sizes
   task automatic test_mixed();
+    int cuts;
     bring_up(14000);
     set_enables(4'hF);
     set_ready(READY_RANDOM, READY_RANDOM, 60);
@@ -923,7 +929,48 @@ module cib_tb;
     for (int port = 0; port < PORTS; port++)
       if (model.lanes[port].truncations != 1)
         fail($sformatf("port %0d: %0d truncations, expected the one of the long frame", port, model.lanes[port].truncations));
+
+    $display("cycle %0d: mixed: full buffer with a one-word oldest packet, new word needed around its release", cycle);
+    set_ready(READY_HIGH, READY_HIGH);
+    cuts = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      int cut;
+      free_margin_round((offset + 1) % PORTS, offset % PORTS, offset, cut);
+      cuts += cut;
+    end
+    $display("mixed: %0d of 14 one-word packets cut at the full buffer", cuts);
+    if (cuts == 0 || cuts == 14)
+      fail("the sweep did not cross the release of the oldest packet");
     end_test();
+  endtask
+
+  // Fill port's buffer behind an open packet on blocker, then close it and start a one-word packet offset cycles later
+  task automatic free_margin_round(int blocker, int port, int offset, output int cut);
+    int earlier;
+    wait_drained();
+    stimulus.append_partial(blocker, 2);
+    wait_port(blocker);
+    model.lanes[port].release_known = 1;
+    stimulus.queue_frame(port, 64);
+    repeat (5)
+      stimulus.queue_frame(port, 1518);
+    stimulus.queue_frame(port, 448);
+    wait_port(port);
+    wait_cycles(8);
+    if (model.lanes[port].held_words(1) != LANE_WORDS || model.lanes[port].held[0].words() != 1)
+      fail($sformatf("port %0d: %0d words held, expected a full buffer", port, model.lanes[port].held_words(1)));
+
+    // Leave the grant of the new word open, since the bench cannot know the edge of the release
+    earlier = model.lanes[port].truncations;
+    model.lanes[port].release_known = 0;
+    model.lanes[port].tolerant = 1;
+    stimulus.queue[blocker].push_back(stimulus.with_byte(stimulus.idle_beat(), 0, CMD_TERMINATE, 1));
+    stimulus.queue[blocker].push_back(stimulus.next_record(blocker));
+    stimulus.queue_gap(port, offset);
+    stimulus.queue_frame(port, 64);
+    wait_drained();
+    model.lanes[port].tolerant = 0;
+    cut = model.lanes[port].truncations - earlier;
   endtask
 
   // Break the stream rules
@@ -1319,6 +1366,31 @@ module cib_tb;
     wait_ingress();
     wait_cycles(20);
     set_enables(4'hF);
+
+    // Sweep a one-cycle pulse over the reads of flagged words on every lane.
+    // A read in flight at the reset must not reach the counters, the streams or the next packet.
+    $display("cycle %0d: reset_core: one-cycle pulses swept over reads of flagged words", cycle);
+    set_ready(READY_HIGH, READY_HIGH);
+    for (int offset = -6; offset <= 4; offset++) begin
+      wait_drained();
+      for (int lane = 0; lane < PORTS; lane++)
+        arm(lane, offset & 1);
+      wait_cycles(ENABLE_SETTLE);
+      for (int lane = 0; lane < PORTS; lane++) begin
+        stimulus.queue_frame(lane, 64);
+        stimulus.queue_gap(lane, SWEEP_TAIL);
+      end
+
+      // Assert rst_n so that it is first sampled offset edges after the record beats
+      while (stimulus.queue[0].size() > SWEEP_TAIL + 1 - offset)
+        @(posedge clk);
+      core_reset(1, CHANGE_ANY_EDGE);
+      check_after_core_reset();
+      wait_ingress();
+      set_enables(4'hF);
+      for (int lane = 0; lane < PORTS; lane++)
+        stimulus.queue_frame(lane, 130);
+    end
     stimulus.queue_traffic(16, 200);
     wait_ingress();
     end_test();
@@ -1419,7 +1491,43 @@ module cib_tb;
     end
     set_ready(READY_BURSTY, READY_BURSTY);
     wait_ingress();
+
+    $display("cycle %0d: stalls: records queued in a lane behind a full prefetch, release swept", cycle);
+    set_ready(READY_HIGH, READY_HIGH);
+    for (int offset = 0; offset < 6; offset++)
+      overtaking_round((offset + 1) % PORTS, offset % PORTS, offset);
     end_test();
+  endtask
+
+  // Hold the queue head with an open packet on blocker while port sends records beyond the prefetch
+  task automatic overtaking_round(int blocker, int port, int offset);
+    int waiting;
+    wait_drained();
+    stimulus.append_partial(blocker, 3);
+    wait_port(blocker);
+    repeat (REC_CREDITS + 3)
+      stimulus.queue_frame(port, 0);
+    wait_port(port);
+    wait_cycles(16);
+
+    // Count the closed packets of port held behind the open one. Nothing has left on either stream since the drain.
+    waiting = 0;
+    foreach (model.order[index])
+      if (model.order[index].port == port && model.order[index].complete)
+        waiting++;
+    if (model.order.size() == 0 || model.order[0].port != blocker || packet_position != 0 || record_position != 0)
+      fail($sformatf("port %0d: open packet of port %0d is not holding the queue head", port, blocker));
+    if (waiting < REC_CREDITS + 1)
+      fail($sformatf("port %0d: %0d records held, expected more than the %0d prefetch credits", port, waiting, REC_CREDITS));
+    $display("stalls: port %0d holds %0d records behind port %0d, release at offset %0d", port, waiting, blocker, offset);
+
+    // Close the head and send more short packets offset cycles later
+    stimulus.queue[blocker].push_back(stimulus.with_byte(stimulus.idle_beat(), 0, CMD_TERMINATE, 1));
+    stimulus.queue[blocker].push_back(stimulus.next_record(blocker));
+    stimulus.queue_gap(port, offset);
+    for (int index = 0; index < 6; index++)
+      stimulus.queue_frame(port, index % 2);
+    wait_ingress();
   endtask
 
   // Send zero-length and short packets
