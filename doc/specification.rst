@@ -373,59 +373,57 @@ not scan flip-flops and stay off the chains.
 Floorplan
 =========
 
-The sizes below are derived from the planned cell counts and are fixed from
-the first synthesis. ASAP7 rows are 0.27 um high and sites 0.054 um wide. The
-average cell area is taken as 0.14 um², a mix of about one scan flip-flop
-(``SDFHx1``, 0.36 um²) to five gates of about 0.09 um².
+The outlines were fixed from the first synthesis of the full RTL. ASAP7 rows
+are 0.27 um high and sites 0.054 um wide, and every size below is a whole
+number of rows or sites.
 
 Lane outline
 ------------
 
+The lane's utilization (standard cells, taps and macros over the core) is
+held to 53% as placed, with scan flip-flops, taps and port buffers in. The
+first synthesis alone filled a 90.72 um core to 52.4%, but the scan swap
+(+1.9 points) and the port buffers (+0.9 points) took it to 55.7% once
+placed, so the core was grown to the next step under 53%.
+
 ===========================================  ==============
 Item                                         Value
 ===========================================  ==============
-standard cells, 22,000 at 0.14 um²           3,080 um²
+standard cells as placed, with taps          about 1,500 um²
 macros, 11 at 8.36 x 33.6 um                 3,090 um²
-cells and macros                             6,170 um²
-core area at 53% utilization                 11,640 um²
-core, near square                            108.0 x 108.0 um
-utilization of that core                     52.9%
-die, with a 1.08 um (four-row) margin        110.16 x 110.16 um
+core, square (346 rows of 1,730 sites)       93.42 x 93.42 um
+utilization as placed                        52.6%
+die, with a 1.08 um (four-row) margin        95.58 x 95.58 um
 ===========================================  ==============
 
-The 108 um core is 400 rows of 2,000 sites.
+Clock tree, hold buffers and routing repair bring the routed lane to about 54%.
 
 Lane macros
 -----------
 
-Each ``fakeregfile_128x64`` has all its signal pins on one long edge, on M4
-(the west edge at R0). The eleven macros stand in four columns of at most
-three, in two facing pairs. The western column of each pair is placed MY and
-the eastern R0, so both face the register channel between them.
+Each ``fakeregfile_128x64`` has all its signal pins on its west edge at R0,
+on M4. Three macros with 2.16 um between them need 105.1 um, more than the
+core, so the eleven macros stand in six columns of two, flush with the core's
+north and south edges. That leaves a 26 um band across the middle of the lane
+for the framer, the packer, the encoder and the record logic.
 
-Each channel holds the write registers and the corrected read registers of
-its six macros, about 770 scan flip-flops (280 um²) and about 200 um² of
-correction logic. At 40% local density along the 100.8 um of three stacked
-macros that needs 11.9 um, and the two 1.08 um macro halos bring it to about
-14 um. It is set to 14.04 um (260 sites).
+Columns are placed MY, R0, MY, R0, MY, R0 from the west. Each MY column faces
+the R0 column east of it across a channel, which holds the write and read
+registers of those four macros. An R0 column and the MY column east of it
+stand back to back. The 43.26 um left over from the macro columns is shared
+as follows.
 
 ======================================================  =========
 Item                                                    Width, um
 ======================================================  =========
-west band (ingress logic)                               23.22
-column A, MY, packet buffer                             8.36
-channel                                                 14.04
-column B, R0, packet buffer                             8.36
-column C, MY, packet buffer (back to back with B)       8.36
-channel                                                 14.04
-column D, R0, record FIFO                               8.36
-east band (read-out and record logic)                   23.26
-total                                                   108.00
+west band (ingress registers and decoder)               6.05
+three channels                                          8.48 each
+east band (read-out, record FIFO and port registers)    11.78
+six macro columns                                       50.16
+total                                                   93.42
 ======================================================  =========
 
-Columns are filled from the north edge of the core, with 3.51 um (13 rows)
-between macros, so a full column spans 107.82 um. Column D holds the two
-record FIFO macros in its northern places. Each macro has a 1.08 um halo.
+Each macro has a 1.08 um halo.
 
 Lane pins
 ---------
@@ -438,49 +436,40 @@ settings, then the scan chains. All lane pins are on M4.
 Top outline
 -----------
 
-The four lanes stand in one column on the west edge, lane 0 at the north,
-all placed R0. The die height follows from the column, and the width from the
-west channel, the lanes and the egress path.
+The four lanes stand in one column on the west edge, lane 0 at the north.
+Lanes 0 and 1 are placed R0 and lanes 2 and 3 MX (mirrored north to south),
+so that the record and control pins of every lane, which are at the south end
+of the east edge, face the read engine at mid-height. Mirroring keeps every
+pin on its edge. The die height follows from the column, and the width from
+the lanes and the egress path.
 
 ===============================================================  ==========
 Item                                                             Value, um
 ===============================================================  ==========
-four lanes                                                       440.64
-five gaps (die edge, between lanes, die edge) of 7.02 (26 rows)  35.10
-die height                                                       475.74
-west channel (ingress port buffers)                              9.72
-lane                                                             110.16
-crossbar and read engine band                                    44.38
+four lanes                                                       382.32
+five gaps (die edge, between lanes, die edge) of 5.40 (20 rows)  27.00
+die height                                                       409.32
+west gap (ingress port buffers)                                  5.40
+lane                                                             95.58
+read engine, queue and crossbar band                             about 30
 egress FIFO west column, MY                                      8.36
-egress FIFO channel                                              7.02
+egress FIFO channel                                              12.96
 egress FIFO east column, R0                                      8.36
-output stages                                                    12.00
-die width                                                        200.00
+output stages                                                    12.96
+die width                                                        180.90
 ===============================================================  ==========
 
-Every channel is at most 12 um wide. The bands east of the lanes hold, from
-north to south, the register port and register block, then the read engine
-and the queue at mid-height beside the final crossbar level, and the first
-crossbar levels beside each pair of lanes.
+Every channel of the lane column is 5.4 um wide, within the 12 um limit.
+The order queue is held by an inclusive region of 90 um at mid-height of the
+band east of the lanes, beside the read engine, because spread over the band
+its refill path was 114 ps short. The egress FIFO stands in two facing
+columns of six ``fakeregfile_64x64``, each 6 x 28.0 um plus five 2.16 um
+gaps, centered on the egress pins, with the output stages between the east
+column and the pins.
 
-The crossbar band is set by the read engine, queue and prefetch (about 4,700
-flip-flops, about 2,600 um² with their logic, at 60% over the middle 100 um)
-at about 43 um, and it takes the remaining 44.38 um. Just north of the final
-crossbar level about 820 wires run along the band: the 514 bits of the
-northern half of the crossbar, 228 record bits and about 80 control and event
-bits of lanes 0 and 1. Half of the M3, M5 and M7 tracks (about 32 a
-micrometre) carry them in about 26 um, so the band is not wire bound.
-
-The egress FIFO stands in two facing columns of six ``fakeregfile_64x64``,
-each 6 x 28.0 um plus five 1.08 um gaps (173.4 um), centered on the egress
-pins. Its channel holds 768 write register bits (280 um²), which at 40%
-density and with the two halos needs 6.2 um, and it is set to 7.02 um (130
-sites). The output stages (2,124 scan flip-flops with their selects, about 1,240 um²) at
-60% density along the 173.4 um column need 11.9 um, so the band is 12 um.
-
-The top's standard cells cover less than 10% of the area east of the lanes.
-The die height is set by the lane column and the width by the egress path,
-and the spare area serves the ECO.
+The die height is set by the lane column and the width by the egress path.
+The northern and southern parts of the band east of the lanes are lightly
+filled, and that spare area serves the ECO.
 
 Top pins
 --------
