@@ -4,7 +4,7 @@ SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 PICTURE_TOOL := openroad
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Synthesis settings
@@ -31,6 +31,7 @@ endef
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(2) WORK_HOME=$(abspath $(1)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+  LAYER_PARASITICS_FILE=$(abspath tools/layout_session.tcl) ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
   SYNTH_NETLIST_FILES=$(abspath $(1))/synth/$(notdir $(1)).v SDC_FILE=$(abspath $(1))/constraints.sdc \
   -o $(abspath $(1))/results/asap7/$(notdir $(1))/base/1_2_yosys.v \
   -o $(abspath $(1))/results/asap7/$(notdir $(1))/base/1_2_yosys.sdc $(3)
@@ -48,3 +49,4 @@ env QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -no_init -exit $(1) > $(2) 2>
 endef
 
 include tools/equivalence.mk
+include tools/simulation.mk
