@@ -25,7 +25,8 @@ CORNER_LIBS_fast := $(call cell_libs,FF)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-.PHONY: synth-lane outline-lane place-lane abstract-lane synth-top place-top report-placed pictures clean-lane clean-top
+.PHONY: synth-lane outline-lane place-lane abstract-lane synth-top place-top report-placed pictures clean-lane clean-top \
+  cts-lane route-lane final-lane views-lane cts-top route-top final-top layout
 
 # Lane synthesis
 synth-lane: $(LANE)/synth/cib_lane.v
@@ -49,27 +50,28 @@ $(LANE)/constraints.sdc: $(LANE_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Lane views of the placed lane, one corner per session, so that each view keeps its own clock-to-output
+# Lane views of the routed lane, one corner per session, so that each view keeps its own clock-to-output
 LANE_VIEWS := $(LANE)/views
 
-abstract-lane: $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib)
+views-lane abstract-lane: $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib)
 
-$(LANE_VIEWS)/cib_lane.lef $(LANE_VIEWS)/cib_lane_slow.lib &: $(LANE_RESULTS)/3_place.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
+$(LANE_VIEWS)/cib_lane.lef $(LANE_VIEWS)/cib_lane_slow.lib &: $(LANE_RESULTS)/6_final.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
 	mkdir -p $(LANE_VIEWS)
 	$(call layout_script,flow/scripts/abstract.tcl,$(LANE_VIEWS)/slow.log,$(call abstract_variables,slow) \
 	  ABSTRACT_LEF=$(LANE_VIEWS)/cib_lane.lef)
 
 $(LANE_VIEWS)/cib_lane_typical.lib $(LANE_VIEWS)/cib_lane_fast.lib: $(LANE_VIEWS)/cib_lane_%.lib: \
-  $(LANE_RESULTS)/3_place.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
+  $(LANE_RESULTS)/6_final.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
 	mkdir -p $(LANE_VIEWS)
 	$(call layout_script,flow/scripts/abstract.tcl,$(LANE_VIEWS)/$*.log,$(call abstract_variables,$*))
 
 # The constraints leave out their driving cells for a view, which would count the clock driver into every arc
-abstract_variables = ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(LANE)/constraints.sdc TIMING_MODEL=1 \
+abstract_variables = ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SDC=$(LANE)/constraints.sdc TIMING_MODEL=1 \
   ABSTRACT_NAME=cib_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(CORNER_LIBS_$(1)) $(RAM_128_LIB)" \
-  PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIB=$(LANE_VIEWS)/cib_lane_$(1).lib
+  PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIB=$(LANE_VIEWS)/cib_lane_$(1).lib \
+  ABSTRACT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ABSTRACT_TREE_BUILT=1 ABSTRACT_LATENCY=$(LANE_VIEWS)/latency_$(1).txt
 
-# Top synthesis, with the lane as a black box timed by its placed view
+# Top synthesis, with the lane as a black box timed by its routed view
 synth-top: $(TOP)/synth/cib.v
 
 $(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
@@ -87,7 +89,8 @@ $(TOP)/constraints.sdc: $(TOP_SDC)
 
 # Hand each level's netlist and constraints to the layout flow. The flow does not track its
 # settings or the scripts that its hooks source, so a change in them starts it again.
-FLOW_SOURCED := flow/scripts/scan_swap.tcl flow/scripts/pin_rows.tcl flow/scripts/top_plan.tcl
+FLOW_SOURCED := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_rows.tcl flow/scripts/top_plan.tcl \
+  flow/scripts/pin_tracks.tcl
 
 define layout_inputs
 $(1)/1_2_yosys.v: $(2)/synth/$(3).v flow/$(3)/config.mk $(FLOW_SOURCED)
@@ -102,6 +105,85 @@ $(1)/1_2_yosys.sdc: $(2)/constraints.sdc
 endef
 $(eval $(call layout_inputs,$(LANE_RESULTS),$(LANE),cib_lane))
 $(eval $(call layout_inputs,$(TOP_RESULTS),$(TOP),cib))
+
+# Placed databases
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(wildcard flow/scripts/lane_*.tcl)
+	$(call layout_flow,$(LANE),flow/cib_lane/config.mk,place)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(wildcard flow/scripts/top_*.tcl) \
+  $(LANE_VIEWS)/cib_lane.lef \
+  $(foreach corner,slow fast,$(LANE_VIEWS)/cib_lane_$(corner).lib)
+	$(call layout_flow,$(TOP),flow/cib/config.mk,place)
+
+# Clock tree, routing and finishing. Each stage starts from the database that the stage
+# before saved, and runs again when its own settings or scripts change.
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+
+define layout_stages
+$(1)/4_cts.odb: $(1)/3_place.odb flow/$(3)/cts.mk $(CTS_SCRIPTS) $(4)
+	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-cts)
+
+$(1)/5_1_grt.odb: $(1)/4_cts.odb flow/$(3)/route.mk
+	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-grt)
+
+$(1)/5_route.odb: $(1)/5_1_grt.odb
+	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
+	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-finish do-gds)
+endef
+$(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane))
+$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt,$(LANE)/final/cib_lane.gds))
+
+cts-lane: $(LANE)/report_cts.txt
+route-lane: $(LANE)/report_grt.txt $(LANE)/report_route.txt
+final-lane: $(LANE)/report_final.txt $(LANE)/final/cib_lane.def $(LANE)/final/cib_lane.gds $(LANE)/final.png
+cts-top: $(TOP)/report_cts.txt
+route-top: $(TOP)/report_grt.txt $(TOP)/report_route.txt
+final-top: $(TOP)/report_final.txt $(TOP)/final/cib.def $(TOP)/final/cib.gds $(TOP)/final.png
+
+# Both levels to GDS, with the lane's views
+layout: route-lane final-lane views-lane route-top final-top
+
+# Final DEF and GDS where sign-off reads them
+define final_files
+$(1)/final/$(3).def: $(2)/6_final.odb
+	mkdir -p $$(@D)
+	cp $(2)/6_final.def $$@
+
+$(1)/final/$(3).gds: $(2)/6_final.odb
+	mkdir -p $$(@D)
+	cp $(2)/6_final.gds $$@
+
+$(1)/final.png: $(1)/final/$(3).def flow/scripts/picture.tcl
+	$$(call picture,flow/scripts/picture.tcl,$(1)/final_picture.log,\
+	  PICTURE_LEFS="$$(CELL_LEFS) $(4)" PICTURE_DEF=$$< PICTURE_PNG=$$@)
+endef
+$(eval $(call final_files,$(LANE),$(LANE_RESULTS),cib_lane,$(RAM_128_LEF)))
+$(eval $(call final_files,$(TOP),$(TOP_RESULTS),cib,$(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)))
+
+# Stage reports at the slow and fast corners: level folder, results, level, stage, libraries of a corner
+STAGE_PARASITICS := cts=placement grt=placement route=extract final=extract
+STAGE_DB := cts=4_cts grt=5_1_grt route=5_route final=6_final
+STAGE_LOGS := grt=5_1_grt route=5_1_grt,5_2_route final=5_1_grt,5_2_route
+stage_value = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
+comma := ,
+
+define stage_report
+$(1)/report_$(4).txt: $(2)/$(call stage_value,$(4),$(STAGE_DB)).odb $(1)/constraints.sdc flow/scripts/report_stage.tcl
+	$$(foreach corner,slow fast,$$(call layout_script,flow/scripts/report_stage.tcl,$(1)/report_$(4)_$$(corner).txt,\
+	  REPORT_LEVEL=$(3) REPORT_STAGE=$(4) REPORT_CORNER=$$(corner) REPORT_DB=$(2)/$(call stage_value,$(4),$(STAGE_DB)).odb \
+	  REPORT_SDC=$(1)/constraints.sdc PLATFORM_DIR=$$(PLATFORM_DIR) REPORT_TREE_BUILT=1 \
+	  REPORT_PARASITICS=$(call stage_value,$(4),$(STAGE_PARASITICS)) \
+	  REPORT_ROUTE_LOGS="$(foreach log,$(subst $(comma), ,$(call stage_value,$(4),$(STAGE_LOGS))),$(1)/logs/asap7/$(3)/base/$(log).log)" \
+	  REPORT_LIBS="$$(call $(5),$$(corner))") &&) true
+	cat $(1)/report_$(4)_slow.txt $(1)/report_$(4)_fast.txt > $$@
+endef
+lane_libs = $(CORNER_LIBS_$(1)) $(RAM_128_LIB)
+top_libs = $(CORNER_LIBS_$(1)) $(RAM_64_LIB) $(LANE_VIEWS)/cib_lane_$(1).lib
+$(foreach stage,cts grt route final,\
+  $(eval $(call stage_report,$(LANE),$(LANE_RESULTS),cib_lane,$(stage),lane_libs)) \
+  $(eval $(call stage_report,$(TOP),$(TOP_RESULTS),cib,$(stage),top_libs)))
 
 # Stage DEF and pictures
 %.def: %.odb flow/scripts/write_def.tcl
@@ -137,3 +219,5 @@ clean-top:
 	rm -rf $(TOP)
 
 include tests/checks.mk
+include model/model.mk
+include tests/signoff.mk

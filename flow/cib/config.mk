@@ -21,10 +21,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(LANE_VIEWS)/cib_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(LANE_VIEWS)/cib_lane_fast.lib
 
-# Floorplan: four 92.88 um lanes and five 5.4 um gaps set the height. East of the lanes
+# Floorplan: four 95.58 um lanes and five 5.4 um gaps set the height. East of the lanes
 # stand a 30 um band for the read engine, queue and crossbar, and the 42.6 um FIFO block.
-export DIE_AREA = 0 0 178.20 398.52
-export CORE_AREA = 1.08 1.08 177.12 397.44
+export DIE_AREA = 0 0 180.90 409.32
+export CORE_AREA = 1.08 1.08 179.82 408.24
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -34,5 +34,20 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, with the scan chains stitched once the cells have places. The lanes' own
+# chains pass from the top's ports to the lane pins in the netlist.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_PORTS = clk 16 12 lite_clk 28 1
+export SCAN_EXCLUDE = *_sync.stage*
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+export SCAN_BAND = 3.24
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_LEVELS = BUFx4_ASAP7_75t_R 8 BUFx12_ASAP7_75t_R 40 BUFx16f_ASAP7_75t_R 120
+export SCAN_ENABLE_ROOT = BUFx16f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
+
+# Later stages
+include $(dir $(DESIGN_CONFIG))cts.mk
+include $(dir $(DESIGN_CONFIG))route.mk
+include $(dir $(DESIGN_CONFIG))finish.mk

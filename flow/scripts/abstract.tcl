@@ -1,4 +1,4 @@
-# Placed block views
+# Block views
 
 read_db $::env(ABSTRACT_DB)
 
@@ -6,9 +6,29 @@ read_db $::env(ABSTRACT_DB)
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
-read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed block, estimate a placed one
+if {[info exists ::env(ABSTRACT_RCX_RULES)] && $::env(ABSTRACT_RCX_RULES) ne ""} {
+  extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES) -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+# Time a built tree from the registers' mean arrival
+if {[info exists ::env(ABSTRACT_TREE_BUILT)] && $::env(ABSTRACT_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_SDC)
+
+# Record the insertion delay of the block's own tree, which the parent's tree allows for
+set latency [mean_clock_arrival clk]
+puts [format "Mean clock arrival at the registers, %s corner: %.1f" $::env(ABSTRACT_CORNER) $latency]
+if {[info exists ::env(ABSTRACT_LATENCY)]} {
+  set file [open $::env(ABSTRACT_LATENCY) w]
+  puts $file [format "%.1f" $latency]
+  close $file
+}
 
 # Leave the source latency out of the arcs
 set_clock_latency -source 0 [all_clocks]

@@ -43,12 +43,18 @@ set channel [expr {floor(($spare - $west_band - $east_band) / $pairs / 0.054) * 
 utl::info FLW 905 [format "Macros in %d columns of up to %d, west band %.2f um, channels %.2f um, east band %.2f um" \
   $columns $rows $west_band $channel [expr {$spare - $west_band - $pairs * $channel}]]
 
+source [file join [file dirname [info script]] pin_tracks.tcl]
+
 # Face each pair's pins into its channel, and keep each column flush with the core's top and bottom
 set x [expr {$core_left + $west_band}]
 set pitch [expr {($core_height - $macro_height) / max($rows - 1, 1)}]
 set index 0
 for {set column 0} {$column < $columns} {incr column} {
   set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
+  # Keep back-to-back columns abutted: a gap under the spacing rule between their obstructions is a violation
+  if {$column % 2 == 1 || $column == 0} {
+    set x [pin_clear_x $master $orient $x]
+  }
   for {set row 0} {$row < $rows && $index < $count} {incr row} {
     set y [expr {$core_top - $macro_height - $row * $pitch}]
     set y [expr {$row == $rows - 1 && $rows > 1 ? ceil($y / 0.048) * 0.048 : floor($y / 0.048) * 0.048}]

@@ -16,6 +16,28 @@ foreach entry $lanes {
   incr index
 }
 
+# Keep standard cells out of the channels between the lanes and beside their north and
+# south ends. Over the lanes only M7 is free, so cells there draw wires into a 5.4 um gap.
+# The blockages are soft, because the taps of these rows stand under them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [master_size cib_lane] lane_width lane_height
+lassign [die_size] die_width die_height
+set lane_left $::lane_gap
+set lane_right [expr {$::lane_gap + $lane_width}]
+set edges [list 0.0 $die_height]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [lane_place $lane] x y orient
+  lappend edges $y [expr {$y + $lane_height}]
+}
+set edges [lsort -real $edges]
+foreach {bottom top} $edges {
+  set blockage [odb::dbBlockage_create $block [expr {round($lane_left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($lane_right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+utl::info FLW 925 "Placement blockages over [expr {[llength $edges] / 2}] channels beside the lanes."
+
 # Egress FIFO macros in bit order from the north
 set fifo [instances_of fakeregfile_64x64]
 if {[llength $fifo] != 12} {
@@ -32,8 +54,6 @@ foreach entry $fifo {
 
 # Keep the arrival-order queue at mid-height beside the read engine, since the lanes'
 # start pulses would otherwise spread its rows over the whole column
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 lassign [engine_region 90.0] left bottom right top
 set region [odb::dbRegion_create $block order_queue]
 $region setRegionType INCLUSIVE

@@ -1,0 +1,9 @@
+# Top routing settings
+
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# Repair the last misses on extracted wires, which read hold up to 7 ps worse than the global routes
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 8

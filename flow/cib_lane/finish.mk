@@ -1,0 +1,3 @@
+# Lane finishing settings
+
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -1,0 +1,213 @@
+# Clock tree completion
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the nets of the built tree one level above the leaves, each with the
+# places of the leaf buffers that it drives. Leaf nets drive register clock pins.
+proc branch_nets {} {
+  set leaf_drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver ne "NULL" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaf_drivers [$driver getName] 1
+    }
+  }
+  set branches {}
+  foreach net [[ord::get_db_block] getNets] {
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $leaf_drivers [$inst getName]]} {
+        lappend places [$inst getLocation]
+      }
+    }
+    if {[llength $places] > 0} {
+      lappend branches [list $net $places]
+    }
+  }
+  return $branches
+}
+
+# Hang the macro clock gates on the register tree. From a branch one level above
+# the leaves, each gate takes the nearest. From the root, one buffer at the clock
+# port feeds them all, since the gate's own delay is about that of the tree.
+if {$::env(MACRO_GATE_TAP) eq "root"} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $::macro_gates {
+    lassign [[$block findInst [lindex $entry 0]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $::macro_gates]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_TAP_CELL)] macro_clock_tap]
+  set tap_net [odb::dbNet_create $block macro_clock_tap_out]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$block findBTerm $::env(MACRO_GATE_CLOCK)] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $tap setPlacementStatus PLACED
+  foreach entry $::macro_gates {
+    [[$block findInst [lindex $entry 0]] findITerm CLK] connect $tap_net
+  }
+} else {
+  set branches [branch_nets]
+  if {[llength $::macro_gates] > 0 && [llength $branches] == 0} {
+    utl::error FLW 952 "The clock tree has no branch nets for the macro clock gates."
+  }
+  foreach entry $::macro_gates {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach branch $branches {
+      foreach place [lindex $branch 1] {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [lindex $branch 0]
+          set best_distance $distance
+        }
+      }
+    }
+    [$inst findITerm CLK] connect $best
+  }
+}
+utl::info FLW 953 "Hung [llength $::macro_gates] macro clock gates on the register tree at its $::env(MACRO_GATE_TAP)."
+
+# Return the mean clock arrival at the slow corner, midway between early and late, over the given clock pins
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 954 "No arrival of $clock at the given pins."
+  }
+  return [expr {$sum / $count}]
+}
+
+# Return the register clock pins of a clock whose instances match the pattern, at most about 400 of them
+proc register_clock_pins {clock pattern} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match $pattern [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  set stride [expr {max(1, [llength $pins] / 400)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
+
+# Delay the lite_clk tree at its root until its registers are clocked with the
+# clk registers of the register block, which the crossings between them reach
+if {[info exists ::env(LITE_CLOCK)]} {
+  set neighbours [register_clock_pins clk $::env(LITE_NEIGHBOURS)]
+  set lite_pins [register_clock_pins $::env(LITE_CLOCK) *]
+  set root [[$block findBTerm $::env(LITE_CLOCK)] getNet]
+  set box [[$block findBTerm $::env(LITE_CLOCK)] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 2.0}]]
+  set added 0
+  for {set step 0} {$step < $::env(CLOCK_DELAY_LIMIT)} {incr step} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $neighbours clk] - [mean_arrival $lite_pins $::env(LITE_CLOCK)]}]
+    utl::info FLW 955 [format "%s arrives %.1f ps before the clk registers of the register block, with %d delay buffers." \
+      $::env(LITE_CLOCK) $gap $added]
+    if {$gap < $::env(CLOCK_DELAY_STEP) / 2.0} {
+      break
+    }
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell $::env(CLOCK_DELAY_CELL) -location $location \
+      -buffer_name lite_clock_delay
+    incr added
+  }
+}
+
+# Delay each lane clock pin until the lane's registers, which its own tree clocks
+# one insertion delay behind the pin, are clocked with the top registers
+if {[info exists ::env(BLOCK_LATENCY_FILE)]} {
+  set file [open $::env(BLOCK_LATENCY_FILE)]
+  set block_latency [string trim [read $file]]
+  close $file
+  estimate_parasitics -placement
+  set top_mean [mean_arrival [register_clock_pins clk *] clk]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 1.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set added 0
+    for {set step 0} {$step < $::env(CLOCK_DELAY_LIMIT)} {incr step} {
+      set arrival [mean_arrival [list $pin] clk]
+      set gap [expr {$top_mean - $arrival - $block_latency}]
+      utl::info FLW 956 [format "Lane %s: clock pin at %.1f ps, its registers at %.1f ps, top registers at %.1f ps, %d delay buffers." \
+        [$inst getName] $arrival [expr {$arrival + $block_latency}] $top_mean $added]
+      if {$gap < $::env(CLOCK_DELAY_STEP) / 2.0} {
+        break
+      }
+      insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_DELAY_CELL) -location $location -buffer_name lane_clock_delay
+      estimate_parasitics -placement
+      incr added
+    }
+  }
+}
+
+# Time the built tree: the port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Free the scan enable for repair, so that the shift paths get hold buffers too.
+# Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# Give the scan inputs their shift mode hold bound, with no setup demand, so that
+# the first flop of each chain gets hold buffers as well
+set scan_clocks [dict create]
+foreach {clock first count} $::env(SCAN_CHAIN_PORTS) {
+  for {set index $first} {$index < $first + $count} {incr index} {
+    dict set scan_clocks $index $clock
+  }
+}
+foreach port [get_ports scan_in*] {
+  regexp {\[([0-9]+)\]} [get_full_name $port] -> index
+  set clock [expr {[dict exists $scan_clocks $index] ? [dict get $scan_clocks $index] : "clk"}]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 $port
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+}
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Free the hold buffer cells, which the platform bars with the other small drives
+unset_dont_use [get_lib_cells */HB*]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
