@@ -54,3 +54,25 @@ and macros. A dash means that the stage does not give the figure.
      - --
      - 6,739
      - `First placement <002_first_placement.rst>`_
+   * - 3
+     - f3304b8
+     - ``cib_lane``
+     - GDS, sign-off
+     - +155.8
+     - 0
+     - +9.5
+     - 12
+     - 0
+     - 1,581
+     - `First layout to GDS <003_first_layout.rst>`_
+   * - 3
+     - f3304b8
+     - ``cib``
+     - GDS
+     - +15.0
+     - 0
+     - +12.9
+     - 1,552
+     - 0
+     - 46,685 with lanes and macros
+     - `First layout to GDS <003_first_layout.rst>`_

@@ -123,3 +123,38 @@ check-cases-signoff:
 	$(call run_case,layout_targets,,$(call target_case,$(CASES)/floorplan.def,layout_good)) \
 	echo "check-cases-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of the base revision: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level
+HANDOFF := build/handoff/base
+
+top_view_variables = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(TOP)/constraints.sdc \
+  ABSTRACT_NAME=cib ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call top_libs,$(1))" \
+  PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIB=$(HANDOFF)/cib/cib_$(1).lib \
+  ABSTRACT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ABSTRACT_TREE_BUILT=1
+
+handoff: views-lane final-lane final-top
+	mkdir -p $(HANDOFF)/cib_lane $(HANDOFF)/cib
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/cib_lane/cib_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/cib_lane/cib_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/cib_lane/cib_lane.spef
+	cp $(LANE_SDC) $(HANDOFF)/cib_lane/cib_lane.sdc
+	cp $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib) $(HANDOFF)/cib_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cib/cib.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cib/cib.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cib/cib.spef
+	cp $(TOP_SDC) $(HANDOFF)/cib/cib.sdc
+	$(call layout_script,flow/scripts/abstract.tcl,$(HANDOFF)/cib/slow.log,$(call top_view_variables,slow) \
+	  ABSTRACT_LEF=$(HANDOFF)/cib/cib.lef)
+	$(foreach corner,typical fast,$(call layout_script,flow/scripts/abstract.tcl,$(HANDOFF)/cib/$(corner).log,\
+	  $(call top_view_variables,$(corner))) &&) true
+	ls -l $(HANDOFF)/cib_lane $(HANDOFF)/cib
+
+# Every level to GDS, then the sign-off command at each level and the own scripts
+signoff: layout
+	@status=0; \
+	signoff run signoff/cib_lane.toml || status=1; \
+	signoff run signoff/cib.toml || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
+
+.PHONY: handoff signoff
