@@ -155,8 +155,9 @@ margin was wrong, or a rare sequence misbehaves.
      - The controls are held at 0 by kept tie cells, so the logic survives
        synthesis. A trial ECO on the base netlist counts its cells before RTL
        freeze.
-     - The trial ECO on the base netlist, not yet run, and the ECO's
-       sign-off
+     - The trial ECO (``eco/README.rst``): the rule came to about 24 cells
+       and two flip-flops on the base netlist; the ECO's own sign-off is
+       still to be run
    * - DR-15
      - serious
      - A closing record takes the lane's record FIFO bypass while an older

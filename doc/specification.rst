@@ -627,8 +627,15 @@ with the discard bit ANDed with the flag test, and adds the next-record flag
 test to the issue choice. That is the "no" rows of the table, about 22 gates
 and two flip-flops.
 
-A trial ECO on the base netlist is to be run before RTL freeze to count the
-cells it adds and moves. Its result is recorded in ``runs/``.
+A trial ECO, made as the RTL patch ``eco/discard.patch`` and synthesized
+with the base script, counted the rule's cells in the patched netlist: about
+18 cells for the flag tests and the two controls, 4 for the new CONTROL bit,
+1 for its copy beside the read engine and 1 on the read-back, so about 24
+cells and two flip-flops. The tie outputs of the base netlist still drive
+their loads, so the two-at-a-time paths survived synthesis. Note that the
+patched RTL synthesized afresh changes thousands of cells across the top, so
+the ECO must be made as an edit of the frozen netlist, not by a new
+synthesis.
 
 
 Verification plan
@@ -721,11 +728,37 @@ Figure                     Definition                                           
 A packet is delivered intact when its bytes, ``tkeep``, ``tlast``, ``tuser``
 and record all match the reference model.
 
+Mutants that survive
+--------------------
+
+The sign-off command's mutant draw catches 45 of 50 mutants at the top and
+48 of 50 in the lane. The survivors below cannot be seen at the ports of the
+base revision, and are listed rather than tested.
+
+=======================================================  =====================================================
+Survivor                                                 Why the ports cannot show it
+=======================================================  =====================================================
+order queue count, bit 5 stuck at 0 (``retire == 2``)    feeds only the second queue retire, which the
+                                                         discard tie holds off in the base
+prefetch ``spare_second`` bit 58, ``read_slot`` select   feed only the second record retire, held off alike
+read engine ``next_ready`` select                        used only when a packet is discarded
+egress FIFO write clock gate fed an inverted clock       writes half a cycle early with the same data, which
+                                                         only a read of the same word at that edge could see,
+                                                         and the FIFO never does that (a timing fault)
+lane ECC correction of group 1, syndrome bit stuck       injection flips group 0 only, so group 1's syndrome
+                                                         is always 0 at the ports
+lane record FIFO ``stage_valid`` reset value             gives writes in reset to entries that are written
+                                                         again before any read
+=======================================================  =====================================================
+
+The ECO revision's bench, with the discard bit set, reaches the first three.
+
 Lockstep comparison
 -------------------
 
-The first complete read engine is kept unchanged in the repository as the
-lockstep reference. After any restructuring of the decision loop, the top is
+The first complete read engine, ``rtl/cib_read_engine.sv`` as committed in
+aaecdf9, is kept unchanged in the repository's history as the lockstep
+reference. After any restructuring of the decision loop, the top is
 built twice, once with each read engine, and both run the ``+test=mixed``
 stimulus with the same seed. All output ports are compared in each cycle.
 The result is a count of mismatching cycles, which must be 0, and it is
