@@ -3,6 +3,33 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Return whether a net is reached from the clock port through buffers and inverters alone.
+# A branch behind an inferred clock gate, or on another clock, must never feed a macro gate.
+proc ungated_from_port {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {[BI][UN][FV]*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Return the nets of the built tree one level above the leaves, each with the
 # places of the leaf buffers that it drives. Leaf nets drive register clock pins.
 proc branch_nets {} {
@@ -26,6 +53,9 @@ proc branch_nets {} {
   }
   set branches {}
   foreach net [[ord::get_db_block] getNets] {
+    if {![ungated_from_port $net $::env(MACRO_GATE_CLOCK)]} {
+      continue
+    }
     set places {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
