@@ -89,18 +89,18 @@ $(TOP)/constraints.sdc: $(TOP_SDC)
 
 # Hand each level's netlist and constraints to the layout flow. The flow does not track its
 # settings or the scripts that its hooks source, so a change in them starts it again.
-FLOW_SOURCED := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_rows.tcl flow/scripts/top_plan.tcl \
+FLOW_SOURCED := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_rows.tcl flow/scripts/top_plan.tcl flow/scripts/top_macros.tcl \
   flow/scripts/pin_tracks.tcl
 
 define layout_inputs
 $(1)/1_2_yosys.v: $(2)/synth/$(3).v flow/$(3)/config.mk $(FLOW_SOURCED)
 	mkdir -p $$(@D)
-	cp -p $$< $$@
+	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
 $(1)/1_2_yosys.sdc: $(2)/constraints.sdc
 	mkdir -p $$(@D)
-	cp -p $$< $$@
+	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 endef
 $(eval $(call layout_inputs,$(LANE_RESULTS),$(LANE),cib_lane))
@@ -133,7 +133,7 @@ $(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-finish do-gds)
 endef
 $(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane))
-$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt,$(LANE)/final/cib_lane.gds))
+$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds))
 
 cts-lane: $(LANE)/report_cts.txt
 route-lane: $(LANE)/report_grt.txt $(LANE)/report_route.txt

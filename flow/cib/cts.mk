@@ -1,12 +1,12 @@
 # Top clock tree settings
 
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_regions.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(WORK_HOME)/constraints.sdc
-# Keep register clock edges under the 60 ps that sign-off allows at the typical corner. Leaf
-# clusters that straddle a FIFO column reached 68 to 136 ps without a bound.
-export CTS_ARGS = -max_skew 25 -max_sink_slew 50
+# Keep register clock edges under the 60 ps that sign-off allows at the typical corner. A leaf
+# cluster narrower than a FIFO column (8.36 um) cannot hold registers on both sides of it.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 50 -sink_clustering_max_diameter 8
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -60,12 +60,85 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
   [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
 set group [odb::dbGroup_create $region order_queue]
-set members 0
+set queued {}
 foreach inst [$block getInsts] {
   if {[string match u_order_queue.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+    dict set queued $inst 1
   }
 }
-utl::info FLW 924 [format "Region for %d order queue cells from (%.1f, %.1f) to (%.1f, %.1f)" \
-  $members $left $bottom $right $top]
+
+# Take in the gates that only the queue's cells drive or load. Synthesis names the gates
+# by number alone, and a region keeps out every cell that it does not hold, so the queue's
+# own gates would be placed in the FIFO channel with their wires across the west column.
+proc serves_only {inst members} {
+  set inputs 0
+  set outputs 0
+  set inputs_inside 1
+  set outputs_inside 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set input [$iterm isInputSignal]
+    if {$input} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    } else {
+      continue
+    }
+    set inside [expr {[llength [$net getBTerms]] == 0}]
+    foreach other [$net getITerms] {
+      set far_side [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
+      if {$far_side && ![dict exists $members [$other getInst]]} {
+        set inside 0
+      }
+    }
+    if {$input} {
+      set inputs_inside [expr {$inputs_inside && $inside}]
+    } else {
+      set outputs_inside [expr {$outputs_inside && $inside}]
+    }
+  }
+  return [expr {($inputs > 0 && $inputs_inside) || ($outputs > 0 && $outputs_inside)}]
+}
+
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lappend found [$other getInst]
+    }
+  }
+  return $found
+}
+
+set registers [dict size $queued]
+set pending {}
+dict for {inst one} $queued {
+  lappend pending {*}[neighbours $inst]
+}
+while {[llength $pending] > 0} {
+  set next {}
+  foreach inst [lsort -unique $pending] {
+    set master [$inst getMaster]
+    if {[dict exists $queued $inst] || [$master getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    if {[serves_only $inst $queued]} {
+      dict set queued $inst 1
+      lappend next {*}[neighbours $inst]
+    }
+  }
+  set pending $next
+}
+dict for {inst one} $queued {
+  $group addInst $inst
+}
+utl::info FLW 924 [format "Region for %d order queue registers and %d of their gates from (%.1f, %.1f) to (%.1f, %.1f)" \
+  $registers [expr {[dict size $queued] - $registers}] $left $bottom $right $top]
