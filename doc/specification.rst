@@ -460,9 +460,12 @@ die width                                                        180.90
 ===============================================================  ==========
 
 Every channel of the lane column is 5.4 um wide, within the 12 um limit.
-The order queue is held by an inclusive region of 90 um at mid-height of the
-band east of the lanes, beside the read engine, because spread over the band
-its refill path was 114 ps short. The egress FIFO stands in two facing
+The order queue's registers, and the gates that serve only them, are held
+in a region 90 um high at mid-height of the band east of the lanes, beside
+the read engine, because spread over the band its refill path was 114 ps
+short. The region is released before the clock tree is built, so that the
+queue's leaf clock buffers can stand beside their registers, and no leaf
+cluster is wider than 8 um, so that none straddles a FIFO column. The egress FIFO stands in two facing
 columns of six ``fakeregfile_64x64``, each 6 x 28.0 um plus five 2.16 um
 gaps, centered on the egress pins, with the output stages between the east
 column and the pins.
@@ -1001,9 +1004,12 @@ die width                                                        180.90
 ===============================================================  ==========
 
 Every channel of the lane column is 5.4 um wide, within the 12 um limit.
-The order queue is held by an inclusive region of 90 um at mid-height of the
-band east of the lanes, beside the read engine, because spread over the band
-its refill path was 114 ps short. The egress FIFO stands in two facing
+The order queue's registers, and the gates that serve only them, are held
+in a region 90 um high at mid-height of the band east of the lanes, beside
+the read engine, because spread over the band its refill path was 114 ps
+short. The region is released before the clock tree is built, so that the
+queue's leaf clock buffers can stand beside their registers, and no leaf
+cluster is wider than 8 um, so that none straddles a FIFO column. The egress FIFO stands in two facing
 columns of six ``fakeregfile_64x64``, each 6 x 28.0 um plus five 2.16 um
 gaps, centered on the egress pins, with the output stages between the east
 column and the pins.
