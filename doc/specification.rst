@@ -296,6 +296,27 @@ about 5.5 mW (DR-6). The gates join the register tree after it is built.
 ``clk`` leaves near the register block, because the crossing paths have only
 one ``clk`` period.
 
+The built trees give these figures at the slow corner, from the sign-off
+runs of the final layouts.
+
+==========================================================  ==============
+Figure                                                      Value
+==========================================================  ==============
+lane insertion delay to its registers, no driving cell      149 ps
+lane clock skew                                             17.5 ps
+top ``clk`` arrival at its registers                        492 ps
+top ``lite_clk`` arrival at its registers                   516 ps
+lane clock pin tap, then one delay buffer where needed      340 to 392 ps
+top clock skew, port register skew                          40.8, 15.5 ps
+worst register clock slew at the typical corner             25 ps
+==========================================================  ==============
+
+The macro clock gates are ICGx4 in the layout, upsized from the ICGx1 of the
+netlist, because the 25 fF macro clock pin gave a 386 ps edge behind ICGx1.
+In the lane they hang from one tap buffer at the clock root. At the top each
+hangs from the nearest branch above the leaves that is reached from the
+clock port through buffers alone, never from behind a register clock gate.
+
 
 Resets
 ======

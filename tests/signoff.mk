@@ -158,3 +158,13 @@ signoff: layout
 	exit $$status
 
 .PHONY: handoff signoff
+
+# Small pictures of the final layouts for the run records and the README
+runs-pictures: final-lane final-top flow/scripts/picture.tcl
+	$(call picture,flow/scripts/picture.tcl,$(LANE)/small_picture.log,PICTURE_PIXELS=400 \
+	  PICTURE_LEFS="$(CELL_LEFS) $(RAM_128_LEF)" PICTURE_DEF=$(LANE)/final/cib_lane.def PICTURE_PNG=runs/cib_lane_final.png)
+	$(call picture,flow/scripts/picture.tcl,$(TOP)/small_picture.log,PICTURE_PIXELS=700 \
+	  PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)" PICTURE_DEF=$(TOP)/final/cib.def \
+	  PICTURE_PNG=runs/cib_final.png)
+
+.PHONY: runs-pictures

@@ -13,5 +13,9 @@ foreach option {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Misc/Inst
 
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image {*}$options -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+set pixels 1600
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
+save_image {*}$options -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
 puts "Wrote $::env(PICTURE_PNG)"
