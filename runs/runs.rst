@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow
+Each row is one run of the flow that decided something, failed ones too. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, with
 placement parasitics until routing. Area is standard-cell area without taps
 and macros. A dash means that the stage does not give the figure.
@@ -76,3 +76,25 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 46,685 with lanes and macros
      - `First layout to GDS <003_first_layout.rst>`_
+   * - 4
+     - c7a4fcb
+     - ``cib_lane``
+     - sign-off, PASS
+     - +155.8
+     - 0
+     - +9.5
+     - 12
+     - 0
+     - 1,581
+     - `Sign-off of both levels <005_signoff.rst>`_
+   * - 4
+     - c7a4fcb
+     - ``cib``
+     - sign-off, PASS
+     - +66.5
+     - 0
+     - +9.9
+     - 6
+     - 0
+     - 6,828
+     - `Sign-off of both levels <005_signoff.rst>`_
