@@ -50,3 +50,15 @@ endef
 
 include tools/equivalence.mk
 include tools/simulation.mk
+
+# Tools and kit that the build calls, none of which a package registry serves
+REQUIRED_TOOLS := signoff $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy $(PICTURE_TOOL) verilator klayout
+
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "Cannot build: $$tool is not installed"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "Cannot build: no asap7 platform in $(PLATFORM_DIR)"; exit 1; }
+	@echo "Tools and kit found: $(REQUIRED_TOOLS)"
+
+.PHONY: check-tools
