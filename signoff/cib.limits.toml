@@ -93,3 +93,8 @@ min = 100
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: the lane column with its 5.4 um channels, 180.90 x 409.32 um die
+[[goal]]
+figure = "die_area_um2"
+max = 74046

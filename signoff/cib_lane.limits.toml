@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 53% utilization in a square core, 95.58 um die
+[[goal]]
+figure = "die_area_um2"
+max = 9136
