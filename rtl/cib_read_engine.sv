@@ -84,18 +84,36 @@ module cib_read_engine
     end
   end
 
-  // Hold the discard controls at 0 until the discard rule drives them.
-  // Synthesis keeps the second retire, second release and second record paths behind them.
+  // Launch the discard controls from registers held at 0 until the discard rule drives them.
+  // Tie cells keep the second retire, release and record paths in synthesis, and the registers keep them timed,
+  // so the decision loop is closed with the rule's paths in place.
+  logic discard_low;
+  logic hold_low;
+  logic discard_set;
+  logic hold_set;
   logic discard;
   logic hold;
 
   cib_tie_low u_discard_tie (
-    .low(discard)
+    .low(discard_low)
   );
 
   cib_tie_low u_hold_tie (
-    .low(hold)
+    .low(hold_low)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_set <= 1'b0;
+      hold_set <= 1'b0;
+    end else begin
+      discard_set <= discard_low;
+      hold_set <= hold_low;
+    end
+  end
+
+  assign discard = discard_set;
+  assign hold = hold_set;
 
   // Loop state
   logic       more;
