@@ -2,10 +2,14 @@
 Dordogne-CIB
 ============
 
-.. toctree::
-   :maxdepth: 2
+Dordogne-CIB is the four-port packet capture ingress buffer of a 4x100GbE
+network monitoring adapter, built in ASAP7 at 1.0 GHz. Its documents are
+these:
 
-   specification
-   interface
-   integration
-   design_review
+* `Specification <specification.rst>`_, how the block is built and verified,
+  with its floorplan and clocking
+* `Ports and registers <interface.rst>`_, what you see at the pins of ``cib``
+* `Integration notes <integration.rst>`_, what you need to place, connect and
+  time the block
+* `Design review <design_review.rst>`_, the faults found in the plan and how
+  each is covered

@@ -168,7 +168,7 @@ Ports
      - 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 41
+     - 29
      -
      - scan chains, see the specification
 
@@ -466,8 +466,8 @@ All registers are 32 bits wide and live in the ``clk`` domain.
      - CONTROL
      - RW
      - 0
-     - [3:0] enable of port 0 to 3. Bit 8 is the discard bit in the ECO
-       revision. Other bits read 0.
+     - [3:0] enable of port 0 to 3, [8] DISCARD (ECO revision only, see
+       `ECO revision`_). Other bits read 0.
    * - 0x0C
      - INJECT
      - RW
@@ -506,7 +506,7 @@ closed with the error flag adds 1 to PACKETS, TRUNCATED and ERRORS.
 
 Other offsets read 0. Writes to them and to read-only registers are ignored.
 All responses are OKAY. Only bytes whose ``wstrb`` bit is set are written, so
-CONTROL needs ``wstrb[0]`` and an arm needs ``wstrb[1]``.
+the port enables need ``wstrb[0]``, and DISCARD and an arm need ``wstrb[1]``.
 
 
 AXI4-Lite timing
@@ -567,6 +567,8 @@ Requests that meet
        stream's 67 entries are full.
    * - a transfer in progress at a reset
      - See `Resets`_.
+   * - a DISCARD write while packets are held (ECO revision)
+     - See `Changing DISCARD in mid-traffic`_.
 
 
 Resets
@@ -619,7 +621,8 @@ engine must be reset with ``rst_n``.
 ------------------------
 
 Asserting ``lite_rst_n`` ends any AXI4-Lite transfer in progress without a
-response. Traffic, enables, counters and a pending injection are kept.
+response. Traffic, enables, DISCARD, counters and a pending injection are
+kept.
 Counting ``lite_clk`` edges from L1, the first that samples the pin low:
 
 * a transfer can still complete its handshake at L3 or earlier, and a
@@ -651,17 +654,106 @@ in the specification.
 ECO revision
 ============
 
-The ECO revision differs only in CONTROL bit 8, the discard bit, which is RW
-and resets to 0. In the base revision that bit reads 0 and writes to it are
-ignored.
+The ECO revision differs from the base only in CONTROL bit 8 (DISCARD) and
+the discard rule that it enables. In the base revision bit 8 always reads 0,
+writes to it are ignored, and every admitted packet is delivered as described
+above. In the ECO revision DISCARD is RW and resets to 0, and with DISCARD at
+0 every port behaves exactly as in the base revision, in every cycle.
 
-While the bit is set, a packet whose record has the error or truncated flag
-is released unread. Neither its beats nor its record appear on the egress
-streams, and the next packet issues in the same cycle. One packet is
-discarded at a time, and a flagged packet that is next in line is discarded
-one cycle later. The other packets leave as in the base revision and in the
-same order. The lane counters (PACKETS, TRUNCATED, ERRORS) count a discarded
-packet as before. It is not read, so it adds nothing to the ECC counters.
+DISCARD is written only when ``wstrb[1]`` is set. A CONTROL write with
+``wstrb[0]`` alone changes the enables and keeps DISCARD, and one with
+``wstrb[1]`` alone changes DISCARD and keeps the enables.
 
-Change the discard bit only while no packet is held. Packets decided within
-a few cycles of a change may follow either setting.
+Discard rule
+------------
+
+A packet is flagged when its record has the error or the truncated flag. The
+block decides on packets in the order of `Egress streams`_, and a packet's
+decision is the ``clk`` edge at which it is taken for delivery or discarded.
+At one edge at most one packet is discarded and one taken. While DISCARD is
+set, a flagged packet is discarded at its decision. Neither its beats nor its
+record appear on the egress streams, and its words are freed at once. Every
+other packet is delivered whole, in the same order as in the base revision,
+so the record stream still carries exactly one beat for each packet on the
+packet stream.
+
+A packet is decided only after every earlier packet has been discarded or
+read out of its lane in full, and at least four edges after its record beat
+is sampled. A packet that is being delivered is therefore never cut, whatever
+happens to DISCARD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case, DISCARD set
+     - What you see at the ports
+   * - a flagged packet directly behind an unflagged one
+     - The first packet is delivered whole, and the flagged one is absent.
+       The packet behind the flagged one can start on the packet stream in
+       the cycle after the first packet's last beat.
+   * - flagged packets back to back in one lane
+     - All are absent. At most one is discarded per edge, so n flagged
+       packets that are all waiting take n edges, and the next unflagged
+       packet can be taken at the last of them.
+   * - flagged packets back to back across lanes, also with starts in the
+       same cycle
+     - As in one lane, in the delivery order (lowest port first for starts in
+       the same cycle).
+   * - a flagged packet next in line while both streams are stalled
+     - It is discarded even though neither ``tready`` is high, because a
+       discard takes no egress entry. Its words and its place in the lane are
+       freed at once, so the lane can admit and store more. The packets
+       behind it wait for ``tready`` as usual.
+   * - a packet truncated by a full buffer
+     - It is discarded like one with the error flag, and so is a fully
+       truncated packet of length 0.
+   * - an injection armed ahead of a flagged packet
+     - If the injection falls in a word of the discarded packet, it is used up
+       and never seen. No ECC counter changes and no ``tuser`` bit is set.
+
+Counters
+--------
+
+The counters see a packet when it arrives, not when it leaves. A discarded
+packet therefore still adds 1 to PACKETS, and to ERRORS or TRUNCATED as its
+flags say, exactly as in the base revision. No counter counts discards, so
+once traffic has settled the discards of port p are PACKETS[p] minus the
+packets delivered from port p. A discarded packet is not read, so it adds
+nothing to ECC_CORRECTED or ECC_UNCORRECTABLE.
+
+Changing DISCARD in mid-traffic
+-------------------------------
+
+Let the handshake of a CONTROL write be sampled at ``lite_clk`` edge E. The
+register reads the new value from ``clk`` edge E+1, and the rule applies it to
+decisions from ``clk`` edge E+3 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Packet at the change
+     - Outcome
+   * - being delivered, or decided at E+2 or earlier
+     - follows the old setting (a packet already being delivered always
+       leaves whole)
+   * - flagged and decided at E+3 or later
+     - discarded if the new setting is 1, delivered if it is 0
+   * - flagged, record beat sampled at ``clk`` edge E-1 or later
+     - follows the new setting, since its decision is E+3 or later
+   * - unflagged
+     - delivered under either setting
+
+The decision of a packet that was already waiting at E depends on ``tready``
+and on the packets ahead, so a bench without a cycle-accurate model of the
+decisions should accept either outcome for a flagged packet held at E, and
+check that it is either delivered whole or entirely absent. To know every
+outcome in advance, change DISCARD while no flagged packet is held.
+
+DISCARD at a reset
+------------------
+
+A ``clk`` reset clears DISCARD with the rest of CONTROL, so after it every
+packet is delivered until DISCARD is written again. A ``lite_clk`` reset alone
+keeps DISCARD.

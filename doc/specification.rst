@@ -22,8 +22,8 @@ Levels and names
 ================
 
 The top level ``cib`` places the hardened lane partition ``cib_lane`` four
-times. All cell counts below are planned figures. The first synthesis sets the
-measured counts.
+times. The planned cell counts are estimates. The measured counts are those of
+the first synthesis, with the lane as a black box at the top.
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +37,12 @@ measured counts.
    * - ``cib_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000
-     - set from the first synthesis
+     - 8,645
      - 9 packet buffer and 2 record FIFO (``fakeregfile_128x64``)
    * - ``cib``
      - top
      - 16,000 (its registers suggest 21,000 to 25,000)
-     - set from the first synthesis
+     - 34,215
      - 12 egress FIFO (``fakeregfile_64x64``)
 
 The top contains these instances besides the lanes: ``u_order_queue``,
@@ -56,7 +56,7 @@ Constants used by several units are in the package ``cib_pkg``.
 ==========================  ==================================  ==========================================
 Constant                    Value                               Use
 ==========================  ==================================  ==========================================
-``ORDER_DEPTH``             512 planned, 256 to 512 accepted    arrival-order queue entries
+``ORDER_DEPTH``             512                                 arrival-order queue entries
 ``LANE_PACKETS``            ``ORDER_DEPTH``/4                   packets a lane may hold
 ``REC_CREDITS``             8                                   prefetch records per lane
 ``LANE_SCAN_CHAINS``        4                                   scan chains of one lane
@@ -64,9 +64,10 @@ Constant                    Value                               Use
 ``SCAN_CHAINS``             29                                  scan port width of the top
 ==========================  ==================================  ==========================================
 
-``ORDER_DEPTH`` moves area more than any other parameter. Its final value is
-set from the first synthesis, on the top's total cell count, and the CONFIG
-register reports it.
+``ORDER_DEPTH`` moves area more than any other parameter. Values from 256 to
+512 were acceptable, and 512 was kept after the first synthesis. A queue of
+256 entries would take about 3,000 cells off the top and move the total
+further from the planned 104,000. The CONFIG register reports the value.
 
 The sign-off configurations are ``signoff/cib_lane.toml``, ``signoff/cib.toml``
 and ``signoff/cib_eco.toml``. Each includes the locked limits of its level
@@ -505,7 +506,7 @@ Pins                                                 Edge
 ``m_axis_pkt_*``, ``m_axis_rec_*`` (712)             east, centered, in FIFO bit order
 ``s_axil_*`` (98)                                    north, above the register block
 ``clk``, ``rst_n``, ``lite_clk``, ``lite_rst_n``     north
-``scan_en``, ``scan_in``, ``scan_out`` (83)          south
+``scan_en``, ``scan_in``, ``scan_out`` (59)          south
 ===================================================  ======================================
 
 
@@ -575,578 +576,73 @@ lane's sign-off holds it to these budgets, and flat timing of the top with
 its four lanes checks the two sides together.
 
 
-The discard ECO`_). Everything else in this document applies to
-both.
-
-What you see at the ports and registers is specified in the interface
-specification. This document describes how the design is built and how it is
-verified.
-
-
-Levels and names
-================
-
-The top level ``cib`` places the hardened lane partition ``cib_lane`` four
-times. All cell counts below are planned figures. The first synthesis sets the
-measured counts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 14 14 36
-
-   * - Level
-     - Instances
-     - Own cells, planned
-     - Own cells, measured
-     - Macros
-   * - ``cib_lane``
-     - ``u_lane0`` to ``u_lane3``
-     - 22,000
-     - set from the first synthesis
-     - 9 packet buffer and 2 record FIFO (``fakeregfile_128x64``)
-   * - ``cib``
-     - top
-     - 16,000 (its registers suggest 21,000 to 25,000)
-     - set from the first synthesis
-     - 12 egress FIFO (``fakeregfile_64x64``)
-
-The top contains these instances besides the lanes: ``u_order_queue``,
-``u_read_engine``, ``u_crossbar``, ``u_egress_fifo``, and ``u_control``, which
-holds ``u_reset``, ``u_axil_slave`` and ``u_registers``. SRAMs, clock gates,
-synchronizers and tie cells are used only through their wrappers
-(``cib_ram``, ``cib_clock_gate``, ``cib_sync``, ``cib_tie_low``).
-
-Constants used by several units are in the package ``cib_pkg``.
-
-==========================  ==================================  ==========================================
-Constant                    Value                               Use
-==========================  ==================================  ==========================================
-``ORDER_DEPTH``             512 planned, 256 to 512 accepted    arrival-order queue entries
-``LANE_PACKETS``            ``ORDER_DEPTH``/4                   packets a lane may hold
-``REC_CREDITS``             8                                   prefetch records per lane
-``LANE_SCAN_CHAINS``        4                                   scan chains of one lane
-``TOP_SCAN_CHAINS``         13                                  the top's chains (12 ``clk``, 1 ``lite_clk``)
-``SCAN_CHAINS``             29                                  scan port width of the top
-==========================  ==================================  ==========================================
-
-``ORDER_DEPTH`` moves area more than any other parameter. Its final value is
-set from the first synthesis, on the top's total cell count, and the CONFIG
-register reports it.
-
-The sign-off configurations are ``signoff/cib_lane.toml``, ``signoff/cib.toml``
-and ``signoff/cib_eco.toml``. Each includes the locked limits of its level
-(``signoff/cib_lane.limits.toml`` or ``signoff/cib.limits.toml``).
-
-
-Lane partition
-==============
-
-A lane serves one port. It registers the ingress beat at its west edge, where
-the command decoder classifies the 16 bytes of a beat as start of packet,
-terminate, start of record, idle or data, and checks the stream rules. The
-framer follows the stream whatever the port enable, splits each packet from
-its trailing record, counts its length, admits or refuses it at its start
-beat, and closes it with the error flag on a broken rule or a port disable.
-Only admitted packets pulse ``ord_start`` to the top and get a record, so
-every queue entry has exactly one record.
-
-The packer drops the start byte by a fixed one-byte realignment and widens
-16-byte chunks into 512-bit words. The encoder adds SEC-DED (72,64) to each of
-the eight 64-bit groups, and the 576-bit word is written into the packet
-buffer (128 words in nine macros, 8 KB of data a lane). Each packet starts on
-a new word. When a packet needs a new word and all 128 words are held, the
-packet is cut there and flagged as truncated.
-
-Records go into the record FIFO (two macros, 128 entries) and are pushed to
-the top against credits. A closing record goes straight into the lane's
-record output register only when the FIFO is empty, no FIFO read is in
-flight, and a credit is held. Otherwise it is written into the FIFO, so
-records leave in order (DR-15).
-
-The top reads a word by address, or sends an empty read for a packet that
-stored no word. An empty read reads no macro and returns zeros with no ECC
-flag (DR-7). The lane corrects single-bit errors, flags double-bit errors per
-group and returns 512 data bits and ``rd_fatal`` from registers at its east
-edge. It writes a word only after the top's free pointer has passed it.
-
-Lane record (``rec_data[113:0]``):
-
-==========  =========================================================
-Bits        Field
-==========  =========================================================
-[15:0]      id
-[79:16]     timestamp
-[95:80]     length (bytes stored)
-[103:96]    start pointer (bit 7 lap, [6:0] word)
-[111:104]   end pointer, one past the last word written
-[112]       error
-[113]       truncated
-==========  =========================================================
-
-A packet holds end minus start (mod 256) words, 0 to 128. The lap bit tells a
-packet that fills all 128 words from an empty one (DR-1).
-
-Lane ports. Every port except the ingress, the clock and the scan ports is
-registered inside the lane at its edge and driven from, or captured by, a
-register in the top.
-
-===========================  ======  =====  ===========================================
-Port                         Dir     Width  Use
-===========================  ======  =====  ===========================================
-``clk``                      in      1      core clock
-``rst``                      in      1      synchronous, active high, from a top register
-``scan_en``                  in      1
-``scan_in``, ``scan_out``    in/out  4      ``LANE_SCAN_CHAINS``
-``rx_valid``                 in      1      west edge
-``rx_data``                  in      128    west edge
-``rx_ctrl``                  in      16     west edge
-``cfg_enable``               in      1      port enable (level)
-``cfg_inject``               in      1      one-cycle pulse, arms one injection
-``cfg_inject_double``        in      1      double-bit injection, taken with the arm
-``ord_start``                out     1      a packet was admitted
-``ev_packet``                out     1      counter events, one pulse each
-``ev_truncated``             out     1
-``ev_error``                 out     1
-``ev_ecc_corrected``         out     1      per word read
-``ev_ecc_uncorrectable``     out     1      per word read
-``rec_valid``                out     1      one record a cycle at most, against credit
-``rec_data``                 out     114    record above
-``rec_credit``               in      2      0 to 2 prefetch entries freed this cycle
-``rd_valid``                 in      1      a read this cycle
-``rd_empty``                 in      1      with ``rd_valid``, an empty read
-``rd_addr``                  in      7      word address
-``rd_data_valid``            out     1
-``rd_data``                  out     512    corrected data
-``rd_fatal``                 out     1      an uncorrectable group in this word
-``free_ptr``                 in      8      the top's free pointer for this lane
-``release_count``            in      2      0 to 2 packets released this cycle
-===========================  ======  =====  ===========================================
-
-Counts of up to two on ``rec_credit`` and ``release_count`` are there for the
-ECO, so the frozen lanes serve both revisions.
-
-
-Top level
-=========
-
-Arrival-order queue
--------------------
-
-``u_order_queue`` holds ``ORDER_DEPTH`` two-bit port numbers. It writes up to
-four entries a cycle from the lanes' ``ord_start`` pulses, lowest port first.
-The pulses reach the top with equal latency from all lanes, so starts in the
-same cycle keep the port order. The queue is banked even and odd. Its output
-stage holds four entries in registers and is refilled up to two a cycle, so
-the head and the next entry are always registers. Because a lane admits
-at most ``LANE_PACKETS`` packets, the queue cannot overflow.
-
-Read engine
------------
-
-``u_read_engine`` holds a prefetch FIFO of ``REC_CREDITS`` records for each
-lane, which covers the credit round trip, so one lane alone can supply a
-record every cycle. The first two records of each lane are registers, and two
-can be retired in one cycle.
-
-Each cycle the engine sends one read. It is the next read of the current
-packet, or, once that packet has no read left, the first read of the next
-packet, which is the decision. The decision loop is one cycle and is not
-pipelined. In it:
-
-* the queue head names the lane, and that lane's first record must be
-  present,
-* both egress FIFOs must have credit,
-* the read pointer is loaded from the record's start and the beat count from
-  its end and length,
-* the first read, or an empty read, is sent,
-* the queue entry and the record are retired, with a credit back to the lane,
-* the finished packet's lane gets its free pointer set to that packet's end
-  pointer, one edge after its last read.
-
-The free pointer is loaded, not incremented, so two releases in one cycle
-need only a priority select. A zero-length or fully truncated packet is still
-sent as one empty read, so the packet and record streams stay in step.
-
-The loop must keep at least 10% of the period (100 ps) as slack at the slow
-corner, and spare area is left around the read engine for the ECO. Any later
-restructuring of the loop must keep the cycle-by-cycle behavior of all ports
-(see `Lockstep comparison`_).
-
-Crossbar and egress
--------------------
-
-``u_crossbar`` is a pipelined 4:1 tree. Lanes 0 and 1 are muxed beside their
-east edges, lanes 2 and 3 beside theirs, and the final 2:1 stands at the
-egress FIFO. The beat description (port, last, byte count) travels with the
-read so that data and description meet at the final level, where ``tkeep``
-is formed and bytes past the end are cleared.
-
-``u_egress_fifo`` is 64 words deep. Ten macros hold the packet beat (512 data,
-64 keep, last and 3 user bits, 580 of 640 bits) and two hold records. Each
-stream has a separate read side, ``tready`` and a three-entry output
-stage at the east edge. A macro read takes one cycle to issue and one to
-return, so each side issues reads from the count of words held plus reads in
-flight. Two entries would give two beats in three cycles after a stall (DR-2).
-A stream bypasses its macros only when they and their reads in flight are
-empty. The read engine issues only against credit for both FIFOs (64 each).
-
-Registers and register port
----------------------------
-
-``u_registers`` runs on ``clk`` and holds the port enables, the counters and
-the error injection control. ``u_axil_slave`` runs on ``lite_clk`` and hands
-each transfer to the register block over synchronous paths. The ``clk``
-domain follows the phase of ``lite_clk`` from a toggle register in the
-``lite_clk`` domain and takes each request once, on the first ``clk`` edge
-after the ``lite_clk`` edge that launched it (DR-11). Status that goes the
-other way is held, not pulsed.
-
-
-Pipeline and latency
-====================
-
-The latency limit is 13 cycles from the ingress beat that closes a record to
-that packet's first egress beat, with the block idle. The interface
-specification defines how it is counted at the ports. The plan takes 12
-cycles, which leaves one spare for the ECC decode or a wire if timing needs
-it (DR-9).
-
-=====  ==========================================================================
-Edge   Stage
-=====  ==========================================================================
-0      lane input register takes the record beat
-1      decode
-2      record complete in the lane record output register (FIFO bypassed)
-3      top prefetch register
-4      decision, top read register
-5      lane read address register
-6      macro read
-7      ECC corrected data
-8      lane read data output register
-9      crossbar first level
-10     crossbar final level, egress FIFO bypass
-11     output stage, ``tvalid`` on the pins in cycle 12
-=====  ==========================================================================
-
-The last data word of a packet must be in its macro before the read at edge
-6. The terminate beat comes at least one cycle before the record beat, so
-the lane's write path may take up to six edges from its input register to
-the macro write.
-
-``FIGURE idle_latency_cycles`` from the bench gives the measured figure.
-
-
-Clocking
-========
-
-``clk`` (1.0 ns) is the core clock. ``lite_clk`` (2.0 ns) clocks the AXI4-Lite
-slave. It is divided from ``clk`` outside the block with rising edges aligned,
-so the paths between the two domains are synchronous and are timed in one
-``clk`` period. The SDC declares the two clocks as related.
-
-The top tree starts at the ``clk`` pin on the north edge. It drives the top's
-registers, the clock gates of its twelve macros and the four lane clock pins.
-The lane clock pins are taken from an earlier point of the tree, about one
-lane insertion delay ahead of the top's leaves, so that lane and top
-registers see the same arrival. The lane insertion delay is measured on the
-built lane and sets the tap point. Flat timing across the hierarchy checks
-the result.
-
-Each macro clock (``rclk`` and ``wclk``) passes a clock gate enabled by its
-read or write enable, with ``scan_en`` as its test enable. The kit's Liberty
-charges 1.345 pJ on every edge of both clocks, so an ungated macro would draw
-about 5.5 mW (DR-6). The gates join the register tree after it is built.
-
-``lite_clk`` has its own small tree. Its leaves are balanced against the
-``clk`` leaves near the register block, because the crossing paths have only
-one ``clk`` period.
-
-
-Resets
-======
-
-``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
-domain. Both are asynchronous and active low at the pins. Each passes a
-two-stage synchronizer, and the logic behind uses synchronous resets only
-(ASAP7 has no scan flip-flop with an asynchronous reset). The interface
-specification says what each reset does at the ports.
-
-The ``clk`` reset is stretched and distributed by ``u_reset`` as below. Edge 1
-is the first ``clk`` edge at which the synchronizer samples the pin low (for
-assertion) or high (for release). The edges come from the RTL and are checked
-by the bench at the ports.
-
-=====  ======================================  =================================================
-Edge   Assertion                               Release
-=====  ======================================  =================================================
-1      synchronizer first stage                synchronizer first stage
-2      synchronizer output                     synchronizer output, stretch count starts
-3      early reset, register port closes       early reset held by the stretch count
-4      middle stage                            held
-5      lane reset register                     held
-6      core reset, lane edge registers         early reset ends
-7      top and lanes take their reset values   middle stage ends
-8                                              lane reset register ends
-9                                              core reset and lane edge registers end
-10                                             top and lanes run, register port may open
-=====  ======================================  =================================================
-
-The stretch count reloads while the synchronized pin is low, so a pulse seen
-on one edge still gives four cycles of reset at the top and the lanes
-(DR-10). The lanes and the top leave reset on the same edge, never the top
-first, so no stale queue entry can meet a lane's records.
-
-The register port is closed while the early reset or the core reset is
-active. It closes at the early reset, three edges before the register block
-is reset. A transfer whose ready was raised just before the port closed
-completes one ``lite_clk`` cycle later and reaches the register block on the
-following ``clk`` edge, while the block is still running (DR-5). Keeping the
-port closed until the core reset has ended makes the release safe at either
-``lite_clk`` phase (DR-16).
-
-The ``lite_clk`` reset has a separate two-stage synchronizer and one more
-register. The slave stops accepting transfers once the synchronizer output
-is low, and takes its reset values two ``lite_clk`` edges later.
-
-
-Modes and scan
-==============
-
-There are two modes. In ``func`` the clocks run at their periods and
-``scan_en`` is 0. In ``shift`` both clocks run at 10 ns (100 MHz) and
-``scan_en`` is held at 1.
-
-Every flip-flop is a scan flip-flop, and every clock gate has ``scan_en`` on
-its test enable. Chains stay within one clock domain and no chain is longer
-than about 1,000 flip-flops. In the RTL ``scan_in`` is unread and
-``scan_out`` is tied to 0. The chains are stitched in the layout.
-
-============================  ===========================================================
-Chains                        Top scan port bits
-============================  ===========================================================
-lane p, 4 on ``clk``          ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``, straight to the lane
-top, 12 on ``clk``            ``[27:16]``
-top, 1 on ``lite_clk``        ``[28]``
-============================  ===========================================================
-
-The first synthesis counted 2,160 flip-flops in a lane and 9,582 at the top,
-so four lane chains hold about 540 each and twelve top ``clk`` chains about
-790 each. The reset synchronizer flip-flops are
-not scan flip-flops and stay off the chains.
-
-
-Floorplan
-=========
-
-The outlines were fixed from the first synthesis of the full RTL. ASAP7 rows
-are 0.27 um high and sites 0.054 um wide, and every size below is a whole
-number of rows or sites.
-
-Lane outline
-------------
-
-The lane's utilization (standard cells, taps and macros over the core) is
-held to 53% as placed, with scan flip-flops, taps and port buffers in. The
-first synthesis alone filled a 90.72 um core to 52.4%, but the scan swap
-(+1.9 points) and the port buffers (+0.9 points) took it to 55.7% once
-placed, so the core was grown to the next step under 53%.
-
-===========================================  ==============
-Item                                         Value
-===========================================  ==============
-standard cells as placed, with taps          about 1,500 um²
-macros, 11 at 8.36 x 33.6 um                 3,090 um²
-core, square (346 rows of 1,730 sites)       93.42 x 93.42 um
-utilization as placed                        52.6%
-die, with a 1.08 um (four-row) margin        95.58 x 95.58 um
-===========================================  ==============
-
-Clock tree, hold buffers and routing repair bring the routed lane to about 54%.
-
-Lane macros
------------
-
-Each ``fakeregfile_128x64`` has all its signal pins on its west edge at R0,
-on M4. Three macros with 2.16 um between them need 105.1 um, more than the
-core, so the eleven macros stand in six columns of two, flush with the core's
-north and south edges. That leaves a 26 um band across the middle of the lane
-for the framer, the packer, the encoder and the record logic.
-
-Columns are placed MY, R0, MY, R0, MY, R0 from the west. Each MY column faces
-the R0 column east of it across a channel, which holds the write and read
-registers of those four macros. An R0 column and the MY column east of it
-stand back to back. The 43.26 um left over from the macro columns is shared
-as follows.
-
-======================================================  =========
-Item                                                    Width, um
-======================================================  =========
-west band (ingress registers and decoder)               6.05
-three channels                                          8.48 each
-east band (read-out, record FIFO and port registers)    11.78
-six macro columns                                       50.16
-total                                                   93.42
-======================================================  =========
-
-Each macro has a 1.08 um halo.
-
-Lane pins
----------
-
-The ingress pins (``rx_*``) are on the west edge, byte 0 at the north. Every
-other pin is on the east edge. From north to south that is read data, then
-``clk``, ``rst`` and ``scan_en``, then records, reads, releases, events and
-settings, then the scan chains. All lane pins are on M4.
-
-Top outline
------------
-
-The four lanes stand in one column on the west edge, lane 0 at the north.
-Lanes 0 and 1 are placed R0 and lanes 2 and 3 MX (mirrored north to south),
-so that the record and control pins of every lane, which are at the south end
-of the east edge, face the read engine at mid-height. Mirroring keeps every
-pin on its edge. The die height follows from the column, and the width from
-the lanes and the egress path.
-
-===============================================================  ==========
-Item                                                             Value, um
-===============================================================  ==========
-four lanes                                                       382.32
-five gaps (die edge, between lanes, die edge) of 5.40 (20 rows)  27.00
-die height                                                       409.32
-west gap (ingress port buffers)                                  5.40
-lane                                                             95.58
-read engine, queue and crossbar band                             about 30
-egress FIFO west column, MY                                      8.36
-egress FIFO channel                                              12.96
-egress FIFO east column, R0                                      8.36
-output stages                                                    12.96
-die width                                                        180.90
-===============================================================  ==========
-
-Every channel of the lane column is 5.4 um wide, within the 12 um limit.
-The order queue's registers, and the gates that serve only them, are held
-in a region 90 um high at mid-height of the band east of the lanes, beside
-the read engine, because spread over the band its refill path was 114 ps
-short. The region is released before the clock tree is built, so that the
-queue's leaf clock buffers can stand beside their registers, and no leaf
-cluster is wider than 8 um, so that none straddles a FIFO column. The egress FIFO stands in two facing
-columns of six ``fakeregfile_64x64``, each 6 x 28.0 um plus five 2.16 um
-gaps, centered on the egress pins, with the output stages between the east
-column and the pins.
-
-The die height is set by the lane column and the width by the egress path.
-The northern and southern parts of the band east of the lanes are lightly
-filled, and that spare area serves the ECO.
-
-Top pins
---------
-
-===================================================  ======================================
-Pins                                                 Edge
-===================================================  ======================================
-``rxP_*`` (145 a port)                               west, beside lane p, in bit order
-``m_axis_pkt_*``, ``m_axis_rec_*`` (712)             east, centered, in FIFO bit order
-``s_axil_*`` (98)                                    north, above the register block
-``clk``, ``rst_n``, ``lite_clk``, ``lite_rst_n``     north
-``scan_en``, ``scan_in``, ``scan_out`` (83)          south
-===================================================  ======================================
-
-
-Power grid
-==========
-
-The lane grid has M1 and M2 rails along the rows and M5 and M6 straps. Its
-supply pins are its M6 straps. The M5 straps drop onto the macros' M4 supply
-bars through the halos. Lanes route on M1 to M6.
-
-The top uses the same rails and M5 and M6 straps outside the lanes, and adds M7
-straps across the die. These are its supply pins and drop onto the lanes' M6
-pins. The top routes on M1 to M7.
-
-Static IR drop is limited to 3% of the supply per rail. Because the drops of
-the two levels add, each level gets 1.5%, the lane from its M6 pins to its
-cells and the top from its M7 pins to its cells and to the lane pins.
-
-The sign-off power adds an estimated 1.0 mW for each ``fakeregfile_128x64``
-(11 mW a lane) and 0.8 mW for each ``fakeregfile_64x64`` (9.6 mW at the top)
-to what their typical-only Liberty gives. Power and drop are therefore
-estimates. The workload run gives the activity.
-
-At most 25% of the cells of each level are SLVT, for the card's power budget.
-
-
-Port budgets
-============
-
-Budgets count from the mean clock arrival at the registers. The top's budgets
-are the locked limits, listed in the integration notes. These are the inputs
-to the lane budgets below: 0.40 ns on ingress, 0.45 ns on the egress outputs
-and both ``tready`` inputs, and 1.1 ns on AXI4-Lite.
-
-The lane budgets are derived here as planning figures, to be confirmed after
-placement. Every signal that crosses a lane edge, other than the ingress, has
-a register on both sides, and the lane clock pins are taken early so both
-registers see the same arrival. The wire between them then gets a whole
-cycle, less the registers and margins.
-
-=========================================================  ========
-Item, slow corner                                          ns
-=========================================================  ========
-period                                                     1.000
-setup uncertainty                                          0.030
-launch clock to output (``SDFHx1``, moderate load)         0.110
-capture setup                                              0.040
-5% OCV derate on the path                                  0.050
-left for pin buffers and wire                              0.770
-=========================================================  ========
-
-The longest lane-edge net runs about 250 um, from a lane pin at the far end
-of the column to the read engine at mid-height. At a planning rate of 0.15 ns
-per 100 um of buffered wire it takes 0.38 ns. The configuration and reset
-nets start at the register block in the north and would reach lane 3 after
-about 450 um (0.68 ns), so their top registers must be placed within about
-400 um of the lane pins.
-
-The lane keeps 0.25 ns inside for its pin buffer and edge register, and gives
-the rest of the cycle outside.
-
-====================================================  ==============  ==============
-Lane ports                                            ``func``, ns    ``shift``, ns
-====================================================  ==============  ==============
-registered inputs (``rst``, ``cfg_*``, ``rd_*``,      0.75            5.0
-``rec_credit``, ``free_ptr``, ``release_count``)
-registered outputs                                    0.75            5.0
-``rx_*``                                              0.45            5.0
-``scan_en``, ``scan_in``, ``scan_out``                                5.0
-====================================================  ==============  ==============
-
-The ``rx_*`` budget is the top's 0.40 ns plus 0.05 ns for the port buffer and
-the west channel. In ``shift`` each lane port gets the top's 4.0 ns plus 1.0
-ns for the route across the die. Minimum delays are 0 ns. Inputs are driven
-by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF, as at the top.
-
-A check of the inside share, with the lane's 0.75 ns input budget: 0.75 plus
-0.04 (pin buffer), 0.04 (setup) and 0.03 (uncertainty) gives 0.86 ns, and
-0.11 (clock to output), 0.04 and 0.03 plus 0.75 gives 0.93 ns for an output.
-Both meet the 1.0 ns period.
-
-
 The discard ECO
 ===============
 
-After netlist freeze one functional ECO is taken at the top. A new control
-bit (CONTROL bit 8) enables a discard rule in the decision loop. When the bit
-is set, a packet whose record has the error or truncated flag is released
-unread, its record is dropped, and the next packet issues in the same cycle.
-At most one packet is discarded in a decision. A flagged packet that is next
-in line is not issued in that cycle and is discarded at the following
-decision. The interface specification gives the rule at the ports.
+After netlist freeze one functional ECO is taken at the top. It adds the
+discard bit (CONTROL bit 8, ``discard_enable`` in the RTL) and a discard rule
+in the decision loop. The base revision has no such bit. There, bit 8 reads
+0, writes to it are ignored, and every admitted packet is delivered. Both
+revisions are delivered, because the lead customer has not yet approved the
+rule.
 
 The lanes' databases and the top clock tree are frozen. Up to 300 top cells
 may be added or moved. New flip-flops join existing clock leaves and scan
 chains. The ECO is a script on the frozen top database, with its RTL change
 as a patch in ``eco/``, and it is signed off by ``signoff/cib_eco.toml``.
+
+The rule
+--------
+
+The register block writes ``discard_enable`` from ``wdata[8]`` when
+``wstrb[1]`` is set. The read engine keeps a registered copy
+(``discard_set``) beside the loop, to keep the wire from the register block
+at the north edge out of the one-cycle decision. The copy follows the
+register one ``clk`` edge later, so a new value governs the decisions from the
+second edge after the register block takes the write. A ``clk`` reset clears
+both.
+
+At each decision the loop tests the error and truncated flags of the head
+record. When ``discard_set`` is 1 and the head is flagged, the head is
+released unread. Its queue entry and record are retired, its lane's free
+pointer is set to the packet's end pointer and ``release_count`` counts it,
+and no read and no record are sent for it. In the same decision the loop can
+issue the entry behind the head, whose record is the second prefetch register
+of the same lane or the first of another lane. If that packet is flagged too,
+``hold`` stops the issue, so it becomes the head one cycle later and is
+discarded by the next decision. One packet at most is discarded in a
+decision.
+
+A discard sends nothing to the egress FIFOs, so it needs no egress credit and
+goes ahead while both streams are stalled. Only a decision discards, so a
+packet whose first read has been sent is always read to its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Traffic at a decision, bit set
+     - What the loop does
+   * - flagged head, unflagged packet behind it
+     - discards the head and issues the packet behind it, in one decision if
+       that packet's record is present, or else at a later decision
+   * - unflagged head, flagged packet directly behind it
+     - issues the head, then discards the flagged packet at the decision after
+       the head's last read
+   * - flagged packets back to back in one lane
+     - discards one per decision. The next one is held for a cycle by the
+       flag of the lane's second record, then discarded as the new head.
+   * - flagged packets back to back across lanes
+     - the same, with the hold taken from the next lane's first record
+   * - flagged head, both streams stalled
+     - discards the head, and the packet behind it waits for credit
+
+The lanes count each packet on arrival, so a discarded packet still adds to
+PACKETS and to ERRORS or TRUNCATED. No counter counts discards. A
+discarded packet is not read, so it adds nothing to the ECC counters, and an
+injection applied to one of its words is never seen. The interface
+specification gives what you see at the ports in each case, including a
+change of the bit in mid-traffic.
 
 Gate estimate
 -------------
@@ -1158,7 +654,7 @@ muxes.
 Logic                                                             Gates  Flops  In the base
 ================================================================  =====  =====  ============
 discard bit, write enable and read-back                           3      1      no
-copy of the bit beside the read engine                            0      1      no
+copy of the bit beside the read engine                            0      1      yes
 flag test on the head record (4:1 select of 2 flags, OR, AND)     8             no
 flag test on the next record                                      3             no
 head and next entry on one lane (2-bit compare)                   3             yes
@@ -1175,7 +671,7 @@ total                                                             76     2
 
 The rule therefore takes about 80 gates and two flip-flops, well inside the
 300-cell budget. The rest of the budget covers cells moved or resized around
-the read engine and hold buffers on the two new flip-flops.
+the read engine and hold buffers on the new flip-flop.
 
 What the base keeps
 -------------------
@@ -1187,23 +683,31 @@ ECO would then have to rebuild it, and the second record select alone is 114
 bits of a 4:1 lane select and a 2:1 between first and second record, about
 456 cells (DR-14).
 
-The base RTL therefore contains the whole rule behind one discard net, which
-is driven by a ``cib_tie_low`` instance (a kept ``TIELOx1_ASAP7_75t_R``).
-Synthesis cannot see through the tie cell, so the second retire, second
-record and second release paths survive. The ECO replaces the tie's output
-with the discard bit ANDed with the flag test, and adds the next-record flag
-test to the issue choice. That is the "no" rows of the table, about 22 gates
-and two flip-flops.
+The base RTL therefore contains the whole rule behind two controls,
+``discard`` and ``hold``. Each is driven by a register (``discard_set``,
+``hold_set``) that resets to 0 and is loaded from a ``cib_tie_low`` instance
+(a kept ``TIELOx1_ASAP7_75t_R``). Synthesis cannot see through the tie cell,
+so the second retire, second record and second release paths survive. The
+registers keep those paths timed as well. With the tie cells on the controls
+directly, static timing took both nets as constants, and about 5,100 cells of
+decision logic behind them were neither timed nor sized.
+
+The ECO loads ``discard_set`` from the new CONTROL bit, drives ``discard``
+from ``discard_set`` and the head's flag test, drives ``hold`` from
+``discard`` and the next record's flag test, and removes ``hold_set`` and both
+tie cells. That is the "no" rows of the table, about 22 gates and one new
+flip-flop.
 
 A trial ECO, made as the RTL patch ``eco/discard.patch`` and synthesized
 with the base script, counted the rule's cells in the patched netlist: about
 18 cells for the flag tests and the two controls, 4 for the new CONTROL bit,
 1 for its copy beside the read engine and 1 on the read-back, so about 24
-cells and two flip-flops. The tie outputs of the base netlist still drive
-their loads, so the two-at-a-time paths survived synthesis. Note that the
-patched RTL synthesized afresh changes thousands of cells across the top, so
-the ECO must be made as an edit of the frozen netlist, not by a new
-synthesis.
+cells and two flip-flops. That count was taken on the base before its
+controls were registered, when the copy beside the read engine was still new
+logic. The tie outputs of that base netlist drove their loads, so the
+two-at-a-time paths survived synthesis. Note that the patched RTL
+synthesized afresh changes thousands of cells across the top, so the ECO must
+be made as an edit of the frozen netlist, not by a new synthesis.
 
 
 Verification plan
@@ -1336,10 +840,23 @@ discard bit clear, against the base.
 ECO revision
 ------------
 
-The ECO's bench patch adds discard cases with the bit set: flagged packets
-back to back in one lane and across lanes, a flagged packet next in line, and
-the bit changed while idle. A discarded packet must be absent from both
-streams, and the other packets must be delivered in order.
+The ECO's bench patch adds discard cases with the bit set:
+
+* a flagged packet directly behind the head, and a flagged head with an
+  unflagged packet behind it,
+* flagged packets back to back in one lane, and across lanes with starts in
+  the same cycle,
+* flagged packets at the head while both streams are stalled, and truncated
+  packets from a full buffer,
+* the bit set and cleared while flagged packets wait and while a packet is
+  being read, and a write with only one of ``wstrb[0]`` and ``wstrb[1]``,
+* a ``clk`` reset with the bit set, and an injection armed ahead of a
+  discarded packet.
+
+A discarded packet must be absent from both streams, every other packet must
+be delivered in order, and the counters must read as in the base revision,
+apart from the ECC counts of discarded words. The register run must expect bit
+8 of CONTROL to read back.
 
 Protocol model
 --------------
@@ -1362,3 +879,10 @@ fast corners, the layout, the power grid, static IR drop, DRC and LVS. The
 project's scripts add a scan shift simulation through each chain, a
 short four-state simulation in which no control output is unknown after
 reset, and flat timing across the hierarchy.
+
+Signal integrity is not checked at either level. The router's crosstalk
+repair is turned off in every layout run, and no run computes crosstalk
+delays or noise, so the timing figures carry no crosstalk. At the top, that
+repair put 32,396 buffers on 28,386 nets into or over the lanes and then
+overflowed global routing. No limit and no sign-off check asks for it, and
+the open flow for ASAP7 has no signal integrity analysis.

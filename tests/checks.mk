@@ -1,6 +1,6 @@
 # Project checks run in CI
 
-.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan check-cases
+.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
 
 CHECKS := tests/checks
 CASES := tests/cases
@@ -8,7 +8,7 @@ CI_HOME := build/ci
 CI_LANE := $(CI_HOME)/cib_lane
 CI_LANE_RESULTS := $(CI_LANE)/results/asap7/cib_lane/base
 CI_LANE_PLACED := $(CI_LANE_RESULTS)/3_3_place_gp
-CI_STEPS := ci-signoff ci-flow ci-equivalence ci-early ci-floorplan check-cases
+CI_STEPS := ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
 
 # Run every step, even after a failure, and report each step's time and result
 ci:
@@ -118,6 +118,24 @@ ci-floorplan: $(CI_LANE_PLACED).def $(CHECKS)/floorplan.py
 	fi; \
 	exit $$status
 
+# Build every document and fail on any warning
+DOCUMENTS := $(wildcard doc/*.rst) README.rst
+DOCS_HOME := $(CI_HOME)/docs
+docs_build = python3 -m docutils --report=warning --halt=severe --exit-status=warning $(1) $(2)
+
+ci-docs:
+	@mkdir -p $(DOCS_HOME)
+	@passed=0; failed=0; \
+	for document in $(DOCUMENTS); do \
+	  if $(call docs_build,$$document,$(DOCS_HOME)/$$(basename $$document .rst).html); then \
+	    echo "pass  $$document"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$document"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci-docs: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Run each check on its bad input, where it must fail and print the fault named, and on a good
 # one, where it must pass: case, fault ("" on a good input), command
 CASE_LOGS := $(CI_HOME)/cases
@@ -138,6 +156,8 @@ endef
 placed_case = $(call placed_check,$(CASES)/$(1).def,$(CASE_LOGS)/$(1).tool.log,func,$(CASES)/$(2).sdc,$(CASE_LEFS),$(CASE_LIBS))
 floorplan_case = $(call lane_floorplan,$(CASES)/$(1).def,$(CASES)/$(2).mk,$(CASES)/floorplan_pkg.sv,\
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef) $(3)
+
+docs_case = $(call docs_build,$(CASES)/$(1).rst,$(CASE_LOGS)/$(1).html)
 
 CASE_EQUIVALENCE := $(CASE_LOGS)/equivalence
 
@@ -164,6 +184,9 @@ check-cases: $(CI_EQUIVALENCE)/inputs/reference.v $(CI_EQUIVALENCE)/inputs/cib_l
 	$(call run_case,floorplan_layer,shapes on M7,$(call floorplan_case,floorplan_layer,floorplan)) \
 	$(call run_case,floorplan_settings_layer,MAX_ROUTING_LAYER is M7,$(call floorplan_case,floorplan,floorplan_layer)) \
 	$(call run_case,floorplan_channel,wider than 12.0 um,$(call floorplan_case,floorplan_channel,floorplan,--partition fakeregfile_32x46)) \
+	$(call run_case,docs,,$(call docs_case,docs)) \
+	$(call run_case,docs_underline,Title underline too short,$(call docs_case,docs_underline)) \
+	$(call run_case,docs_reference,Unknown target name,$(call docs_case,docs_reference)) \
 	$(call run_case,equivalence_inverter,ended with exit 1,\
 	  $(call equivalence_check,$(CASE_EQUIVALENCE),cib_lane,clk,scan_en=0,$(CI_EQUIVALENCE_LIBS))) \
 	echo "check-cases: $$passed passed, $$failed failed"; \
