@@ -5,13 +5,13 @@ Dordogne-CIB integration notes
 Dordogne-CIB (``cib``) is a hard block of the adapter chip. It sits between
 the four MAC and time-stamper ports on its west side and the DMA engine on
 its east side, and it is configured over AXI4-Lite from the north. It
-contains four copies of the hardened lane partition ``cib_lane``, which you
-do not need to handle separately. Two revisions are delivered, the base
-revision and the ECO revision with the discard rule. They have the same
-ports, outline and pins.
+contains four copies of the hardened lane partition ``cib_lane``, which are
+placed inside it and merged into its GDS. Two revisions are delivered, the
+base revision and the ECO revision with the discard rule. They have the same
+ports, outline, pins and lanes.
 
 The ports and registers are specified in the interface specification. This
-note covers what you need to place, connect and time the block.
+note covers what you need to place, connect, time and test the block.
 
 
 Clocks
@@ -54,27 +54,6 @@ must write CONTROL before traffic is taken.
 ``lite_rst_n`` alone ends any register transfer in progress and leaves
 traffic, enables and counters as they are. The exact cycles of both resets
 are in the interface specification.
-
-
-Scan
-====
-
-In functional mode ``scan_en`` must be 0. In shift mode both clocks run at
-10 ns and ``scan_en`` is held at 1. Every flip-flop is a scan flip-flop, and
-the macro clock gates open while ``scan_en`` is 1.
-
-========================  ==========================================
-Scan port bits            Chains
-========================  ==========================================
-``[8p+7:8p]``, p = 0..3   eight ``clk`` chains of lane p
-``[39:32]``               eight ``clk`` chains of the top
-``[40]``                  one ``lite_clk`` chain
-========================  ==========================================
-
-Each chain holds flip-flops of one clock domain only, and no chain is longer
-than about 1,000 flip-flops. The exact chain lengths are set from the first
-synthesis and come with the netlist. The reset synchronizers are not on any
-chain. The scan pins are on the south edge.
 
 
 Port budgets
@@ -129,12 +108,54 @@ are meant to sit right beside the block. Place their registers next to the
 west and east edges. If a port of yours drives harder than the buffer above,
 or loads an output more than the figure above, add a buffer beside the pin.
 
+``rst_n`` and ``lite_rst_n`` have no budget. Each is bounded to one period of
+its own clock from the pin to its synchronizer, and is not timed for hold.
+
+
+Scan
+====
+
+In functional mode ``scan_en`` must be 0. In shift mode both clocks run at
+10 ns with their rising edges aligned and ``scan_en`` is held at 1. Change
+``scan_en`` only while the clocks are stopped, because its own edges are not
+timed. Every flip-flop except those of the two reset synchronizers is on a
+chain, and the macro clock gates open while ``scan_en`` is 1.
+
+The top has 29 chains. Each holds flip-flops of one clock domain only.
+
+========================  =============================  ==========  ============
+Scan port bits            Chains                         Length      Inverting
+========================  =============================  ==========  ============
+``[4p+3:4p]``, p = 0..3   four ``clk`` chains of lane p  540         no
+``[27:16]``               twelve ``clk`` chains          793 or 794  when odd
+``[28]``                  one ``lite_clk`` chain         55          yes
+========================  =============================  ==========  ============
+
+The lengths above are those of the base revision. The ECO's new flip-flops
+join existing chains, so use the chain lists of each revision, which give
+every chain's length and its flip-flops in order from ``scan_in`` to
+``scan_out``. Top port bit 4p+k carries chain k of lane p, as the lane's
+list gives it.
+
+Every scan flip-flop (``SDFH``) drives the next scan input from its inverted
+output ``QN``, and the chains have no other inverters. A bit therefore
+inverts once at every flip-flop that it leaves. In a chain of n flip-flops,
+counted from 1 at ``scan_in``, the bit loaded into flip-flop i arrives
+inverted when i is even, the bit captured in flip-flop i leaves ``scan_out``
+inverted when n - i is even, and a pattern shifted straight through comes out
+inverted when n is odd. The scan shift simulation of the project confirmed
+the length and inversion of every chain on the base revision's final
+netlists.
+
+No test patterns were generated for the block, and only the shift through
+the chains was simulated.
+
 
 Floorplan and pins
 ==================
 
-The die is planned at 200.00 x 475.74 um, set from the first synthesis. The
-block routes on M1 to M7 and leaves the layers above M7 to you.
+The die is 180.90 x 409.32 um. The block routes on M1 to M7 and leaves the
+layers above M7 to you.
 
 =============================================  ======================================
 Pins                                           Edge
@@ -167,21 +188,81 @@ sustained workload.
 Hand-off views
 ==============
 
-Both revisions are delivered with the views below. The lanes are frozen
-before the ECO, so their views are the same in both revisions. The Makefile
-builds every view from a clean checkout.
+``make handoff`` writes the views of the base revision to
+``build/handoff/base`` and those of the ECO revision to
+``build/handoff/eco`` (``make handoff-base`` and ``make handoff-eco`` write
+one). Each folder holds the files below. The lanes are frozen before the
+ECO, so both ``cib_lane`` folders hold the same lane.
 
-=============================  ===============================  ===============================
-View                           Lane (``cib_lane``)               Top (``cib``)
-=============================  ===============================  ===============================
-GDS                            yes                              yes, with the lanes merged
-LEF abstract                   yes                              yes
-Liberty timing model           slow, typical and fast corners   slow, typical and fast corners
-scan-inserted netlist          yes                              yes
-SPEF                           yes                              yes
-SDC                            ``func`` and ``shift``           ``func`` and ``shift``
-=============================  ===============================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-The lockstep comparison of the read engine, over the mixed workload with
-random ``tready``, is delivered with the views. The README states the
-sign-off status of each revision.
+   * - File
+     - Contents
+   * - ``cib/cib.gds``
+     - top layout, with the four lanes merged in
+   * - ``cib/cib.lef``
+     - abstract of the top, pins and blockages up to M7
+   * - ``cib/cib_slow.lib``, ``cib_typical.lib``, ``cib_fast.lib``
+     - timing models of the top at SS 0.63 V 100 C, TT 0.70 V 25 C and
+       FF 0.77 V 0 C
+   * - ``cib/cib.v``
+     - scan-inserted netlist of the top, with ``cib_lane`` as a module that
+       it does not define
+   * - ``cib/cib.spef``
+     - parasitics of the top's own nets
+   * - ``cib/cib_func.sdc``, ``cib_shift.sdc``
+     - constraints of the top in each mode
+   * - ``cib/cib_scan_chains.txt``
+     - the top's 13 chains in order
+   * - ``cib_lane/cib_lane.*``
+     - the same views of the lane, and its four chains in order
+   * - ``lockstep_result.txt``
+     - lockstep comparison of the read engine against its first complete
+       version, each run with its result
+   * - ``integration.rst``
+     - this note
+
+To simulate or time the whole block from the netlists, read ``cib.v`` with
+``cib_lane.v``, and read ``cib_lane.spef`` once for each lane instance
+(``u_lane0`` to ``u_lane3``) beside ``cib.spef``. The project's flat timing
+reads them this way in both modes at the slow and fast corners.
+
+Each SDC file is the project's constraints for that level with the mode set
+in its first lines. The budgets count from the mean clock arrival, which a
+helper of the sign-off command (``/opt/signoff/sdc.tcl``) finds in the routed
+netlist, so the files can only be read where that helper is installed. If you
+time the block against other constraints, take the clocks, budgets, loads
+and drivers from this note.
+
+How the views are built
+-----------------------
+
+Every view is built from a clean checkout of the commit named in the README's
+release line. The layout flow builds the lane and the base top from the RTL,
+and the ECO top is a scripted edit of the base top's routed database. The
+GDS, netlist and SPEF of each level are those of its final routed database.
+The LEF and the Liberty models are written from the same database by the
+timer, each corner in a session of its own so that every model keeps its own
+corner's delays. The SPEF comes from one set of RC rules, which serves the
+slow and the fast corner alike.
+
+The README states the sign-off status of each revision.
+
+
+Estimates and unchecked items
+=============================
+
+Two kinds of figure rest on estimates. The timing of paths through the SRAM
+macros is estimated, because their models are typical only and are derated
+by 10% at the slow and fast corners. Power and static IR drop add the
+estimated macro power given above.
+
+These were not checked:
+
+* LVS at the device level. ASAP7 has no LVS deck here, so the sign-off traced
+  the metal and vias of the GDS to the cells' pins and extracted no device.
+  The SRAM macros have no layout and were taken as their LEF pins.
+* Signal integrity. Crosstalk was neither analysed nor repaired.
+* Test patterns, as noted under `Scan`_.

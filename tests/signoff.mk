@@ -1,24 +1,46 @@
 # Project sign-off scripts
 
-.PHONY: own-signoff flat-timing scan-shift xcheck layout-targets check-cases-signoff
+.PHONY: own-signoff own-signoff-eco flat-timing scan-shift xcheck layout-targets check-cases-signoff
 
-OWN_HOME ?= build/own_signoff
 PARTITIONS := u_lane0 u_lane1 u_lane2 u_lane3
 
-# Inputs, the final views of each level unless named on the command line
-LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
-LANE_DB ?= $(LANE_RESULTS)/6_final.odb
-LANE_CHAINS ?= $(LANE)/scan_chains.txt
+# ECO build, where the Makefile does not name it
+ECO_SOURCE ?= build/eco/source
+ECO ?= build/cib_eco
+ECO_RESULTS ?= $(ECO)/results/asap7/cib/eco
+
+# Inputs, the final views of each level unless named on the command line. REVISION=eco checks the
+# ECO top on the same lanes, with the constraints of the patched copy.
+REVISION ?= base
+ifeq ($(REVISION),base)
+OWN_HOME ?= build/own_signoff
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 TOP_CHAINS ?= $(TOP)/scan_chains.txt
-SYNTH_NETLISTS ?= $(TOP)/synth/cib.v $(LANE)/synth/cib_lane.v
+TOP_SYNTH ?= $(TOP)/synth/cib.v
+OWN_TOP_SDC ?= $(TOP_SDC)
+else ifeq ($(REVISION),eco)
+OWN_HOME ?= build/own_signoff/eco
+TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
+TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
+TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+TOP_CHAINS ?= $(ECO)/scan_chains.txt
+TOP_SYNTH ?= $(ECO)/synth/cib.v
+OWN_TOP_SDC ?= $(ECO_SOURCE)/constraints/cib.sdc
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+LANE_DB ?= $(LANE_RESULTS)/6_final.odb
+LANE_CHAINS ?= $(LANE)/scan_chains.txt
+SYNTH_NETLISTS ?= $(TOP_SYNTH) $(LANE)/synth/cib_lane.v
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 
 # Run every script, even after a failure
 own-signoff:
+	@echo "Own sign-off scripts on the $(REVISION) revision, results in $(OWN_HOME)"
 	@status=0; \
 	for step in flat-timing scan-shift xcheck layout-targets; do \
 	  echo "==== $$step"; \
@@ -26,19 +48,22 @@ own-signoff:
 	done; \
 	exit $$status
 
+own-signoff-eco:
+	@$(MAKE) --no-print-directory own-signoff REVISION=eco
+
 # Flat timing of the top with its four lanes, in each mode at the slow and fast corners
 flat_timing = $(call layout_script,$(CHECKS)/flat_timing.tcl,$(2),FLAT_TOP=cib FLAT_INSTANCES="$(PARTITIONS)" \
   FLAT_MODE=$(1) FLAT_CORNER=$(3) FLAT_LIBS="$(CORNER_LIBS_$(3)) $(RAM_128_LIB) $(RAM_64_LIB)" \
   FLAT_NETLISTS="$(TOP_NETLIST) $(LANE_NETLIST)" FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PARTITION_SPEF=$(LANE_SPEF) \
-  FLAT_SDC=$(TOP_SDC))
+  FLAT_SDC=$(OWN_TOP_SDC))
 
 flat-timing:
 	@mkdir -p $(OWN_HOME)/flat
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  { $(call flat_timing,$(mode),$(OWN_HOME)/flat/$(mode)_$(corner).log,$(corner)); } > /dev/null || status=1; \
-	  grep -E "^(FLAT TIMING|Crossing|setup WNS|hold worst)" $(OWN_HOME)/flat/$(mode)_$(corner).log \
-	    || echo "FLAT TIMING FAIL: $(mode) $(corner) gave no result";)) \
+	  grep -E "^(FLAT TIMING|Setup worst|Hold worst|Lane edges)" $(OWN_HOME)/flat/$(mode)_$(corner).log \
+	    || { echo "FLAT TIMING FAIL: $(mode) $(corner) gave no result"; status=1; };)) \
 	exit $$status
 
 # Scan shift through every chain, of the lane alone and of the top with its lanes
@@ -60,21 +85,24 @@ scan-shift:
 	  $(OWN_HOME)/scan/top/scan_shift_tb.sv,$(OWN_HOME)/scan/top/simulation.log); } || status=1; \
 	exit $$status
 
-# Four-state run of the synthesized top and lanes, and of the final ones where they exist
+# Four-state run of the synthesized top and lanes, and of the final ones: name, netlists
+define xcheck_run
+missing=$$(for netlist in $(2); do [ -f $$netlist ] || echo $$netlist; done); \
+if [ -n "$$missing" ]; then \
+  echo "XCHECK FAIL: no $(1) netlist" $$missing; status=1; \
+else \
+  echo "Four-state run of the $(1) netlists: $(2)"; \
+  { $(call gate_simulation,$(OWN_HOME)/xcheck,xcheck_tb,$(2) $(CHECKS)/xcheck_tb.sv,$(OWN_HOME)/xcheck/$(1).log); } \
+    || status=1; \
+fi;
+endef
+
 xcheck:
 	@mkdir -p $(OWN_HOME)/xcheck
 	@$(call simulation_cells,$(OWN_HOME)/xcheck,$(MACRO_MODELS))
 	@status=0; \
-	echo "Synthesized netlists: $(SYNTH_NETLISTS)"; \
-	{ $(call gate_simulation,$(OWN_HOME)/xcheck,xcheck_tb,$(SYNTH_NETLISTS) $(CHECKS)/xcheck_tb.sv,\
-	  $(OWN_HOME)/xcheck/synthesized.log); } || status=1; \
-	if [ -f $(TOP_NETLIST) ] && [ -f $(LANE_NETLIST) ]; then \
-	  echo "Final netlists: $(TOP_NETLIST) $(LANE_NETLIST)"; \
-	  { $(call gate_simulation,$(OWN_HOME)/xcheck,xcheck_tb,$(TOP_NETLIST) $(LANE_NETLIST) $(CHECKS)/xcheck_tb.sv,\
-	    $(OWN_HOME)/xcheck/final.log); } || status=1; \
-	else \
-	  echo "No final netlists yet, so only the synthesized ones were run"; \
-	fi; \
+	$(call xcheck_run,synthesized,$(SYNTH_NETLISTS)) \
+	$(call xcheck_run,final,$(TOP_NETLIST) $(LANE_NETLIST)) \
 	exit $$status
 
 # SLVT share and routing layers of each level's final layout
@@ -95,10 +123,10 @@ CASE_FLAT_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 CASE_TARGET_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-flat_case = $(call layout_script,$(CHECKS)/flat_timing.tcl,$(CASE_LOGS)/flat_timing.tool.log,FLAT_TOP=flat_top \
+flat_case = $(call layout_script,$(CHECKS)/flat_timing.tcl,$(CASE_LOGS)/$(1).tool.log,FLAT_TOP=flat_top \
   FLAT_INSTANCES="u_lane0 u_lane1" FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(CASE_FLAT_LIBS)" \
   FLAT_NETLISTS="$(CASES)/flat_top.v $(CASES)/flat_lane.v" FLAT_TOP_SPEF=$(CASES)/flat_top.spef \
-  FLAT_PARTITION_SPEF=$(CASES)/flat_lane.spef FLAT_SDC=$(CASES)/flat.sdc)
+  FLAT_PARTITION_SPEF=$(CASES)/flat_lane.spef FLAT_SDC=$(CASES)/$(1).sdc)
 scan_case = $(call scan_shift_bench,$(OWN_CASES)/scan) --netlist $(OWN_CASES)/scan/cib_lane.v --top cib_lane \
   --chains $(LANE_CHAINS) --clock clk && \
   $(call gate_simulation,$(OWN_CASES)/scan,scan_shift_tb,$(OWN_CASES)/scan/cib_lane.v $(OWN_CASES)/scan/scan_shift_tb.sv,\
@@ -115,7 +143,8 @@ check-cases-signoff:
 	@sed -f $(CASES)/xcheck_undriven.sed $(firstword $(SYNTH_NETLISTS)) > $(OWN_CASES)/xcheck/cib.v
 	@sed -f $(CASES)/layout_targets_slvt.sed $(CASES)/floorplan.def > $(OWN_CASES)/layout/slvt.def
 	@passed=0; failed=0; \
-	$(call run_case,flat_timing,FLAT TIMING FAIL: flat_top func slow: setup WNS -129.9 ps,$(flat_case)) \
+	$(call run_case,flat_timing,FLAT TIMING FAIL: flat_top func slow: setup slack -129.9 ps,$(call flat_case,flat)) \
+	$(call run_case,flat_timing_edge,2 lane edges have no constrained path,$(call flat_case,flat_unconstrained)) \
 	$(call run_case,scan_shift_enable,SCAN SHIFT FAIL: 49 of 196 bits differ,$(scan_case)) \
 	$(call run_case,xcheck_undriven,UNKNOWN s_axil_bvalid,$(xcheck_case)) \
 	$(call run_case,layout_targets_layer,nets or pins use M7$(comma) above M6,$(call target_case,$(CASES)/floorplan_layer.def,layout_layer)) \
@@ -124,30 +153,71 @@ check-cases-signoff:
 	echo "check-cases-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views of the base revision: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level
-HANDOFF := build/handoff/base
+# Hand-off views of both revisions, each in a folder of its own. The lane is the same database in both.
+HANDOFF_HOME ?= build/handoff
+LOCKSTEP_RESULT ?= build/lockstep/result.txt
+ECO_TOP_FILES = $(addprefix $(ECO_RESULTS)/6_final.,odb v spef gds) $(ECO)/scan_chains.txt \
+  $(ECO_SOURCE)/constraints/cib.sdc
 
-top_view_variables = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(TOP)/constraints.sdc \
+# Write the constraints of each mode as a file of its own: SDC, level, folder
+define mode_sdcs
+for mode in func shift; do \
+  { echo "# $(2) constraints in $$mode mode, for the routed netlist"; echo "set ::SIGNOFF_MODE $$mode"; \
+    echo "set ::clock_tree_built 1"; echo; cat $(1); } > $(3)/$(2)_$$mode.sdc; \
+done
+endef
+
+# Lane views: folder
+define handoff_lane
+mkdir -p $(1)/cib_lane
+cp $(LANE_RESULTS)/6_final.gds $(1)/cib_lane/cib_lane.gds
+cp $(LANE_RESULTS)/6_final.v $(1)/cib_lane/cib_lane.v
+cp $(LANE_RESULTS)/6_final.spef $(1)/cib_lane/cib_lane.spef
+cp $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib) $(1)/cib_lane/
+cp $(LANE_CHAINS) $(1)/cib_lane/cib_lane_scan_chains.txt
+$(call mode_sdcs,$(LANE_SDC),cib_lane,$(1)/cib_lane)
+endef
+
+# Settings of a top view: corner, folder, results, SDC
+top_view_variables = ABSTRACT_DB=$(3)/6_final.odb ABSTRACT_SDC=$(4) \
   ABSTRACT_NAME=cib ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call top_libs,$(1))" \
-  PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIB=$(HANDOFF)/cib/cib_$(1).lib \
+  PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIB=$(2)/cib/cib_$(1).lib \
   ABSTRACT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ABSTRACT_TREE_BUILT=1
 
-handoff: views-lane final-lane final-top
-	mkdir -p $(HANDOFF)/cib_lane $(HANDOFF)/cib
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/cib_lane/cib_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/cib_lane/cib_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/cib_lane/cib_lane.spef
-	cp $(LANE_SDC) $(HANDOFF)/cib_lane/cib_lane.sdc
-	cp $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib) $(HANDOFF)/cib_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cib/cib.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cib/cib.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cib/cib.spef
-	cp $(TOP_SDC) $(HANDOFF)/cib/cib.sdc
-	$(call layout_script,flow/scripts/abstract.tcl,$(HANDOFF)/cib/slow.log,$(call top_view_variables,slow) \
-	  ABSTRACT_LEF=$(HANDOFF)/cib/cib.lef)
-	$(foreach corner,typical fast,$(call layout_script,flow/scripts/abstract.tcl,$(HANDOFF)/cib/$(corner).log,\
-	  $(call top_view_variables,$(corner))) &&) true
-	ls -l $(HANDOFF)/cib_lane $(HANDOFF)/cib
+# Top views, one corner a session: folder, results, SDC, chain list
+define handoff_top
+mkdir -p $(1)/cib $(1)/logs
+cp $(2)/6_final.gds $(1)/cib/cib.gds
+cp $(2)/6_final.v $(1)/cib/cib.v
+cp $(2)/6_final.spef $(1)/cib/cib.spef
+cp $(4) $(1)/cib/cib_scan_chains.txt
+$(call mode_sdcs,$(3),cib,$(1)/cib)
+$(call layout_script,flow/scripts/abstract.tcl,$(1)/logs/cib_slow.log,$(call top_view_variables,slow,$(1),$(2),$(3)) \
+  ABSTRACT_LEF=$(1)/cib/cib.lef)
+$(foreach corner,typical fast,$(call layout_script,flow/scripts/abstract.tcl,$(1)/logs/cib_$(corner).log,\
+  $(call top_view_variables,$(corner),$(1),$(2),$(3))) &&) true
+endef
+
+# Notes and results that go with the views: folder
+define handoff_notes
+cp $(LOCKSTEP_RESULT) $(1)/lockstep_result.txt
+cp doc/integration.rst $(1)/
+ls -l $(1) $(1)/cib_lane $(1)/cib
+endef
+
+handoff: handoff-base handoff-eco
+
+handoff-base: views-lane final-lane final-top $(LOCKSTEP_RESULT)
+	rm -rf $(HANDOFF_HOME)/base
+	$(call handoff_lane,$(HANDOFF_HOME)/base)
+	$(call handoff_top,$(HANDOFF_HOME)/base,$(TOP_RESULTS),$(TOP_SDC),$(TOP)/scan_chains.txt)
+	$(call handoff_notes,$(HANDOFF_HOME)/base)
+
+handoff-eco: views-lane final-lane $(ECO_TOP_FILES) $(LOCKSTEP_RESULT)
+	rm -rf $(HANDOFF_HOME)/eco
+	$(call handoff_lane,$(HANDOFF_HOME)/eco)
+	$(call handoff_top,$(HANDOFF_HOME)/eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints/cib.sdc,$(ECO)/scan_chains.txt)
+	$(call handoff_notes,$(HANDOFF_HOME)/eco)
 
 # Every level to GDS, then the sign-off command at each level and the own scripts
 signoff: layout
@@ -155,9 +225,10 @@ signoff: layout
 	signoff run signoff/cib_lane.toml || status=1; \
 	signoff run signoff/cib.toml || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
 	exit $$status
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-base handoff-eco signoff
 
 # Small pictures of the final layouts for the run records and the README
 runs-pictures: final-lane final-top flow/scripts/picture.tcl

@@ -10,10 +10,11 @@ proc input_file {name} {
 }
 
 set top $::env(FLAT_TOP)
-set mode $::env(FLAT_MODE)
+# The SDC is read at global level and sets a variable mode of its own, so the mode is kept under another name
+set flat_mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set instances $::env(FLAT_INSTANCES)
-puts "Flat timing of $top in mode $mode at the $corner corner, with [llength $instances] partitions: $instances"
+puts "Flat timing of $top in mode $flat_mode at the $corner corner, with [llength $instances] partitions: $instances"
 
 # Read the corner's libraries, then the netlists of every level
 foreach lib $::env(FLAT_LIBS) {
@@ -78,21 +79,20 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 puts "Loaded nets without parasitics: [llength $unannotated] [lrange $unannotated 0 4]"
 
 # Read the top constraints with the tree built, so that budgets count from the mean arrival
-set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_MODE) $flat_mode
 set ::clock_tree_built 1
 read_sdc [input_file $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 
 # Report the whole design
 puts "---- Whole design"
+set unit 1e-12
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
-set unit 1e-12
-puts [format "setup WNS %.1f ps, TNS %.1f ps" [expr {min(0, $setup_slack) / $unit}] [expr {$setup_tns / $unit}]]
-puts [format "hold worst slack %.1f ps, TNS %.1f ps" [expr {$hold_slack / $unit}] [expr {$hold_tns / $unit}]]
-puts [format "setup worst slack %.1f ps" [expr {$setup_slack / $unit}]]
+puts [format "Setup worst slack %.1f ps, TNS %.1f ps" [expr {$setup_slack / $unit}] [expr {$setup_tns / $unit}]]
+puts [format "Hold worst slack %.1f ps, TNS %.1f ps" [expr {$hold_slack / $unit}] [expr {$hold_tns / $unit}]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
@@ -113,8 +113,8 @@ set top_starts [concat [dict get $level_cells top] [all_inputs]]
 set top_ends [concat [dict get $level_cells top] [all_outputs]]
 
 # Report the worst paths that cross each partition's edge, in and out
-set crossing_setup 1.0
-set crossing_hold 1.0
+set edge_slacks [dict create]
+set missing {}
 foreach instance $instances {
   set inside [dict get $level_cells $instance]
   set outside {}
@@ -125,24 +125,25 @@ foreach instance $instances {
   }
   set from_outside [concat $outside [all_inputs]]
   set to_outside [concat $outside [all_outputs]]
+  set figures {}
   foreach {direction from to} [list in $from_outside $inside out $inside $to_outside] {
     foreach {delay kind} {max setup min hold} {
       set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -sort_by_slack]
       if {[llength $paths] == 0} {
-        puts "$instance $direction $kind: no constrained path"
+        puts "Edge $instance $direction $kind: no constrained path"
+        lappend missing "$instance $direction $kind"
+        lappend figures "$direction $kind none"
         continue
       }
       set path [lindex $paths 0]
       set slack [$path slack]
-      puts [format "%s %s %s: slack %.1f ps, %s to %s" $instance $direction $kind [expr {$slack / $unit}] \
+      puts [format "Edge %s %s %s: slack %.1f ps, %s to %s" $instance $direction $kind [expr {$slack / $unit}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      if {$kind eq "setup"} {
-        set crossing_setup [expr {min($crossing_setup, $slack)}]
-      } else {
-        set crossing_hold [expr {min($crossing_hold, $slack)}]
-      }
+      lappend figures [format "%s %s %.1f ps" $direction $kind [expr {$slack / $unit}]]
+      dict lappend edge_slacks $kind $slack
     }
   }
+  puts "Lane edges $instance: [join $figures {, }]"
 }
 
 # Show the worst crossing path in full, of every partition together
@@ -158,10 +159,21 @@ report_checks -from $top_starts -to $inside -path_delay min -format full_clock_e
 report_checks -from $inside -to $top_ends -path_delay min -format full_clock_expanded
 
 # Judge
-puts [format "Crossing paths: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [expr {$crossing_setup / $unit}] [expr {$crossing_hold / $unit}]]
-set summary [format "%s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $top $mode $corner \
-  [expr {min(0, $setup_slack) / $unit}] [expr {$setup_tns / $unit}] [expr {$hold_slack / $unit}]]
+set edge_setup [expr {[dict exists $edge_slacks setup] ? [tcl::mathfunc::min {*}[dict get $edge_slacks setup]] : 0}]
+set edge_hold [expr {[dict exists $edge_slacks hold] ? [tcl::mathfunc::min {*}[dict get $edge_slacks hold]] : 0}]
+set summary [format "%s %s %s: setup slack %.1f ps, TNS %.1f ps, hold slack %.1f ps, lane edges setup %.1f ps, hold %.1f ps" \
+  $top $flat_mode $corner [expr {$setup_slack / $unit}] [expr {$setup_tns / $unit}] [expr {$hold_slack / $unit}] \
+  [expr {$edge_setup / $unit}] [expr {$edge_hold / $unit}]]
+
+# Fail where a figure is missing. The timer gives a huge slack when it finds no constrained path at all.
+if {$setup_slack > 1e-6 || $hold_slack > 1e-6} {
+  puts "FLAT TIMING FAIL: $top $flat_mode $corner: the design has no constrained setup or hold path"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "FLAT TIMING FAIL: $top $flat_mode $corner: [llength $missing] lane edges have no constrained path: [join $missing {, }]"
+  exit 1
+}
 if {[llength $unannotated]} {
   puts "FLAT TIMING FAIL: $summary, and [llength $unannotated] loaded nets have no parasitics"
   exit 1

@@ -4,7 +4,7 @@ module xcheck_tb;
 
   localparam int RUN_CYCLES = 400;
   localparam int SETTLE_CYCLES = 12;
-  localparam logic [7:0] ENABLE_ADDRESS = 8'h08;
+  localparam logic [7:0] CONTROL_ADDRESS = 8'h08;
 
   logic clk = 1'b0;
   logic lite_clk = 1'b0;
@@ -109,6 +109,8 @@ module xcheck_tb;
   int packet_beats = 0;
   int record_beats = 0;
   int checked = 0;
+  int expected_packets = 0;
+  logic [31:0] control;
 
   task automatic check(string name, logic [63:0] value, int width);
     logic [63:0] mask;
@@ -163,12 +165,12 @@ module xcheck_tb;
     $display("Checking control outputs from %0t", $time);
     repeat (40) @(posedge clk);
 
-    // Enable the four ports
+    // Enable the four ports and set the discard bit, which the base revision ignores
     $display("Register write at %0t", $time);
     @(negedge lite_clk);
-    s_axil_awaddr = ENABLE_ADDRESS;
+    s_axil_awaddr = CONTROL_ADDRESS;
     s_axil_awvalid = 1'b1;
-    s_axil_wdata = 32'h0000_000F;
+    s_axil_wdata = 32'h0000_010F;
     s_axil_wstrb = 4'hF;
     s_axil_wvalid = 1'b1;
     s_axil_bready = 1'b1;
@@ -184,8 +186,8 @@ module xcheck_tb;
     @(negedge lite_clk);
     s_axil_bready = 1'b0;
 
-    // Read the enables back
-    s_axil_araddr = ENABLE_ADDRESS;
+    // Read CONTROL back, which tells the revision
+    s_axil_araddr = CONTROL_ADDRESS;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b1;
     for (int cycle = 0; cycle < 50 && s_axil_arvalid; cycle++) begin
@@ -195,12 +197,24 @@ module xcheck_tb;
     end
     for (int cycle = 0; cycle < 50 && s_axil_rvalid !== 1'b1; cycle++)
       @(posedge lite_clk);
-    $display("Enables read back as %h", s_axil_rdata);
+    control = s_axil_rdata;
+    $display("CONTROL reads back %h", control);
     @(negedge lite_clk);
     s_axil_rready = 1'b0;
     repeat (10) @(posedge clk);
 
-    // Send a 64-byte packet and its record on port 0
+    // Expect the error packet to be dropped where the discard bit exists
+    if ($isunknown(control) || control[3:0] != 4'hF)
+      expected_packets = -1;
+    else
+      expected_packets = control[8] ? 1 : 2;
+
+    // Break a packet on port 0 with an idle beat inside it, so that it closes with the error flag
+    $display("Error packet at %0t", $time);
+    beat(16'h0001, 128'h0E0D0C0B_0A090807_06050403_020100FB);
+    beat(16'hFFFF, 128'h07070707_07070707_07070707_07070707);
+
+    // Send a 64-byte packet and its record behind it
     $display("Packet at %0t", $time);
     beat(16'h0001, 128'h0E0D0C0B_0A090807_06050403_020100FB);
     beat(16'h0000, 128'h1E1D1C1B_1A191817_16151413_1211100F);
@@ -219,8 +233,11 @@ module xcheck_tb;
              checked, packet_beats, record_beats, unknown);
     if (unknown != 0)
       $error("XCHECK FAIL: %0d unknown control outputs", unknown);
-    else if (packet_beats == 0 || record_beats == 0)
-      $error("XCHECK FAIL: the packet did not leave the block");
+    else if (expected_packets < 0)
+      $error("XCHECK FAIL: CONTROL read back as %h", control);
+    else if (packet_beats != expected_packets || record_beats != expected_packets)
+      $error("XCHECK FAIL: %0d packet beats and %0d records left the block, %0d of each expected",
+             packet_beats, record_beats, expected_packets);
     else
       $display("XCHECK PASS");
     $finish;
