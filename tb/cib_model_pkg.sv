@@ -7,6 +7,7 @@ package cib_model_pkg;
   localparam int LANE_WORDS = 128;
   localparam int WORD_BYTES = 64;
   localparam int BEAT_BYTES = 16;
+  localparam int GROUPS = 8;
 
   // Count a packet as released this many cycles after its last beat left.
   // Its last read was issued several cycles before that beat, so the margin only adds safety.
@@ -37,11 +38,8 @@ package cib_model_pkg;
     FRAMER_DROP
   } framer_state_t;
 
-  typedef enum int {
-    WORD_CLEAN,
-    WORD_SINGLE,
-    WORD_DOUBLE
-  } word_fault_t;
+  // Bits of a stored word that read inverted: data groups in [511:0], the check byte of group g in [512+8g +: 8]
+  typedef bit [575:0] word_upset_t;
 
   // Classify beats
   function automatic bit is_command(ingress_beat_t beat, int index, bit [7:0] code);
@@ -98,6 +96,26 @@ package cib_model_pkg;
     return 1;
   endfunction
 
+  // Classify the groups of a word read with upsets. A group with two inverted bits is uncorrectable and its bytes undefined.
+  function automatic bit word_outcome(word_upset_t upset, output bit corrected, output bit uncorrectable, output bit [511:0] undefined);
+    corrected = 0;
+    uncorrectable = 0;
+    undefined = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      int count;
+      count = $countones(upset[64*group +: 64]) + $countones(upset[512 + 8*group +: 8]);
+      if (count > 2)
+        return 0;
+      if (count == 1)
+        corrected = 1;
+      if (count == 2) begin
+        uncorrectable = 1;
+        undefined[64*group +: 64] = '1;
+      end
+    end
+    return 1;
+  endfunction
+
   // Find a new word among packet bytes first to first+count-1
   function automatic bit opens_word(int first, int count);
     for (int index = first; index < first + count; index++)
@@ -121,7 +139,7 @@ package cib_model_pkg;
     bit [15:0] id;
     bit [63:0] timestamp;
     byte unsigned data[$];
-    word_fault_t faults[$];
+    word_upset_t upsets[$];
     int hidden_corrections;
     int cut_option;
 
@@ -148,11 +166,11 @@ package cib_model_pkg;
     endfunction
 
     function int words();
-      return faults.size();
+      return upsets.size();
     endfunction
 
     function int beats();
-      return faults.size() == 0 ? 1 : faults.size();
+      return upsets.size() == 0 ? 1 : upsets.size();
     endfunction
 
     function bit [127:0] record_word();
@@ -167,11 +185,14 @@ package cib_model_pkg;
       return word;
     endfunction
 
-    function void beat_contents(int index, output bit [511:0] tdata, output bit [63:0] tkeep, output bit uncorrectable);
+    function void beat_contents(int index, output bit [511:0] tdata, output bit [63:0] tkeep, output bit uncorrectable,
+                                output bit [511:0] undefined);
+      bit corrected;
       tdata = '0;
       tkeep = '0;
       uncorrectable = 0;
-      if (faults.size() == 0)
+      undefined = '0;
+      if (upsets.size() == 0)
         return;
       for (int offset = 0; offset < WORD_BYTES; offset++) begin
         int position;
@@ -181,7 +202,7 @@ package cib_model_pkg;
           tkeep[offset] = 1;
         end
       end
-      uncorrectable = faults[index] == WORD_DOUBLE;
+      void'(word_outcome(upsets[index], corrected, uncorrectable, undefined));
     endfunction
 
     function string describe();
@@ -208,6 +229,9 @@ package cib_model_pkg;
     bit armed;
     bit armed_double;
     bit hidden_arm;
+    int next_word;
+    word_upset_t placed_upsets[int];
+    int upsets_stored;
     bit [31:0] packets;
     bit [31:0] truncated;
     bit [31:0] errors;
@@ -240,6 +264,8 @@ package cib_model_pkg;
       armed = 0;
       armed_double = 0;
       hidden_arm = 0;
+      next_word = 0;
+      upsets_stored = 0;
       packets = 0;
       truncated = 0;
       errors = 0;
@@ -372,14 +398,25 @@ package cib_model_pkg;
               return;
             end
           end
-          if (armed)
-            current.faults.push_back(armed_double ? WORD_DOUBLE : WORD_SINGLE);
-          else
-            current.faults.push_back(WORD_CLEAN);
-          armed = 0;
+          store_word();
         end
         current.data.push_back(beat.data[8*index +: 8]);
       end
+    endfunction
+
+    // Take the next word of the buffer, with an armed injection and the upsets placed at its address
+    function void store_word();
+      word_upset_t upset;
+      upset = '0;
+      if (armed)
+        upset[1:0] = armed_double ? 2'b11 : 2'b01;
+      armed = 0;
+      if (placed_upsets.exists(next_word)) begin
+        upset ^= placed_upsets[next_word];
+        upsets_stored++;
+      end
+      current.upsets.push_back(upset);
+      next_word = (next_word + 1) % LANE_WORDS;
     endfunction
 
     // Take one ingress beat and return the packet that it admitted
@@ -579,12 +616,17 @@ package cib_model_pkg;
 
     function void note_beat(cib_packet packet, int index);
       cib_lane_model lane;
+      bit corrected;
+      bit uncorrectable;
+      bit [511:0] undefined;
       lane = lanes[packet.port];
       if (packet.words() == 0)
         return;
-      if (packet.faults[index] == WORD_SINGLE)
+      if (!word_outcome(packet.upsets[index], corrected, uncorrectable, undefined))
+        problems.push_back($sformatf("%s word %0d: more than two upsets in a group", packet.describe(), index));
+      if (corrected)
         lane.ecc_corrected++;
-      if (packet.faults[index] == WORD_DOUBLE)
+      if (uncorrectable)
         lane.ecc_uncorrectable++;
     endfunction
 
@@ -599,8 +641,10 @@ package cib_model_pkg;
       if (cut) begin
         while (packet.data.size() > packet.cut_option)
           void'(packet.data.pop_back());
-        while (packet.faults.size() > (packet.cut_option + WORD_BYTES - 1) / WORD_BYTES)
-          void'(packet.faults.pop_back());
+        while (packet.upsets.size() > (packet.cut_option + WORD_BYTES - 1) / WORD_BYTES) begin
+          void'(packet.upsets.pop_back());
+          lanes[packet.port].next_word = (lanes[packet.port].next_word + LANE_WORDS - 1) % LANE_WORDS;
+        end
         packet.truncated = 1;
         lanes[packet.port].truncated++;
         lanes[packet.port].truncations++;

@@ -190,6 +190,7 @@ module cib_tb;
   longint intact_deadline = -1;
   int intact_in_time = 0;
   int latencies [$];
+  int buffer_slots [PORTS][GROUPS + 1];
 
   int core_reset_request = 0;
   int core_release_phase = CHANGE_ANY_EDGE;
@@ -515,8 +516,8 @@ module cib_tb;
     bit [511:0] expected_data;
     bit [63:0] expected_keep;
     bit uncorrectable;
+    bit [511:0] undefined;
     bit last;
-    bit [511:0] mask;
     if (packet_position >= model.order.size()) begin
       fail($sformatf("packet beat with no packet expected (tuser %0h, tkeep %h)", pkt_tuser, pkt_tkeep));
       return;
@@ -526,17 +527,14 @@ module cib_tb;
       fail($sformatf("%s leaves before its record was on the ingress", packet.describe()));
     if (packet.cut_option >= 0 && packet_beat == (packet.cut_option < WORD_BYTES ? 0 : packet.cut_option / WORD_BYTES - 1))
       model.settle_cut(packet, packet.cut_option == 0 ? pkt_tkeep == 0 : pkt_tlast === 1);
-    packet.beat_contents(packet_beat, expected_data, expected_keep, uncorrectable);
+    packet.beat_contents(packet_beat, expected_data, expected_keep, uncorrectable, undefined);
     last = packet_beat == packet.beats() - 1;
-    mask = '1;
 
-    // Ignore the two injected bits of a double-bit error, which may pass uncorrected.
-    if (uncorrectable)
-      mask[1:0] = 2'b00;
-    if ((pkt_tdata & mask) !== (expected_data & mask) || pkt_tkeep !== expected_keep) begin
+    // Skip the groups with a double-bit error, whose bytes are undefined
+    if ((pkt_tdata & ~undefined) !== (expected_data & ~undefined) || pkt_tkeep !== expected_keep) begin
       fail($sformatf("%s beat %0d: data or tkeep differ (tkeep %h, expected %h)", packet.describe(), packet_beat, pkt_tkeep, expected_keep));
       for (int offset = 0; offset < WORD_BYTES; offset++)
-        if (pkt_tdata[8*offset +: 8] !== expected_data[8*offset +: 8]) begin
+        if (!undefined[8*offset] && pkt_tdata[8*offset +: 8] !== expected_data[8*offset +: 8]) begin
           $display("  first differing byte %0d: %h, expected %h", offset, pkt_tdata[8*offset +: 8], expected_data[8*offset +: 8]);
           break;
         end
@@ -1091,6 +1089,141 @@ module cib_tb;
     end_test();
   endtask
 
+  function automatic bit contains(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // Find the macro models of every lane's packet buffer among those enrolled for upsets.
+  // Netlists keep the hierarchy in escaped names, so the names are matched by their parts.
+  function automatic bit find_buffer_macros();
+    bit found;
+    found = 1;
+    for (int lane = 0; lane < PORTS; lane++)
+      for (int macro = 0; macro <= GROUPS; macro++) begin
+        int hits;
+        hits = 0;
+        foreach (fakeregfile_128x64_upsets::names[slot])
+          if (contains(fakeregfile_128x64_upsets::names[slot], $sformatf("dut.u_lane%0d.", lane))
+              && contains(fakeregfile_128x64_upsets::names[slot], $sformatf("u_packet_buffer.g_macro[%0d].", macro))) begin
+            buffer_slots[lane][macro] = slot;
+            hits++;
+          end
+        if (hits != 1) begin
+          fail($sformatf("lane %0d: %0d of %0d macro models are macro %0d of its packet buffer", lane, hits,
+                         fakeregfile_128x64_upsets::names.size(), macro));
+          found = 0;
+        end
+      end
+    return found;
+  endfunction
+
+  // Invert bits of a stored word in the macros and in the model
+  function automatic void place_upset(int lane, int address, word_upset_t upset);
+    model.lanes[lane].placed_upsets[address] = upset;
+    for (int macro = 0; macro <= GROUPS; macro++)
+      if (upset[64*macro +: 64] != 0)
+        fakeregfile_128x64_upsets::place(buffer_slots[lane][macro], 7'(address), upset[64*macro +: 64]);
+  endfunction
+
+  function automatic void clear_upsets();
+    fakeregfile_128x64_upsets::clear();
+    for (int lane = 0; lane < PORTS; lane++)
+      model.lanes[lane].placed_upsets.delete();
+  endfunction
+
+  function automatic word_upset_t data_upset(int group, int position);
+    word_upset_t upset;
+    upset = '0;
+    upset[64*group + position] = 1;
+    return upset;
+  endfunction
+
+  function automatic word_upset_t check_upset(int group, int position);
+    word_upset_t upset;
+    upset = '0;
+    upset[512 + 8*group + position] = 1;
+    return upset;
+  endfunction
+
+  // List the upset words of a round. Round 0 upsets every data column of every group, all groups at once.
+  // Round 1 upsets check bits in every group, then one or two bits of one group at a time, then several groups.
+  function automatic void round_upsets(int lane, int round, ref word_upset_t words[$]);
+    word_upset_t upset;
+    words.delete();
+    if (round == 0) begin
+      for (int column = 0; column < 64; column++) begin
+        upset = '0;
+        for (int group = 0; group < GROUPS; group++)
+          upset |= data_upset(group, (column + 8*group + lane) % 64);
+        words.push_back(upset);
+      end
+      return;
+    end
+    for (int position = 0; position < 8; position++) begin
+      upset = '0;
+      for (int group = 0; group < GROUPS; group++)
+        upset |= check_upset(group, (position + group + lane) % 8);
+      words.push_back(upset);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      int first;
+      int second;
+      int check;
+      first = (13*group + 5*lane + 1) % 64;
+      second = (first + 17 + group) % 64;
+      check = (group + lane) % 8;
+      words.push_back(data_upset(group, first));
+      words.push_back(check_upset(group, check));
+      words.push_back(data_upset(group, first) | data_upset(group, second));
+      words.push_back(data_upset(group, second) | check_upset(group, (check + 5) % 8));
+      words.push_back(check_upset(group, check) | check_upset(group, (check + 3) % 8));
+    end
+    for (int group = 0; group < 4; group++)
+      words.push_back(data_upset(group, 9*group + lane) | data_upset(group + 4, 2*group) | check_upset(group + 4, group));
+    upset = '0;
+    for (int group = 0; group < GROUPS; group++)
+      upset |= data_upset(group, 63 - group) | data_upset(group, lane + group);
+    words.push_back(upset);
+  endfunction
+
+  // Place a round's upsets at the words that each lane writes next, send packets over exactly those words and drain
+  task automatic upset_round(int round);
+    word_upset_t words [$];
+    int placed [PORTS];
+    wait_drained();
+    for (int lane = 0; lane < PORTS; lane++) begin
+      int left;
+      round_upsets(lane, round, words);
+      foreach (words[index])
+        place_upset(lane, (model.lanes[lane].next_word + index) % LANE_WORDS, words[index]);
+      placed[lane] = words.size();
+      model.lanes[lane].upsets_stored = 0;
+      left = words.size();
+      while (left > 0) begin
+        int count;
+        count = left < 12 + lane ? left : 12 + lane;
+        stimulus.queue_frame(lane, WORD_BYTES * count - (5 * lane + round) % WORD_BYTES, 0, $urandom_range(2));
+        left -= count;
+      end
+    end
+    wait_ingress();
+    wait_drained();
+    clear_upsets();
+    for (int lane = 0; lane < PORTS; lane++) begin
+      if (model.lanes[lane].upsets_stored != placed[lane])
+        fail($sformatf("lane %0d: %0d of %0d upset words were written by the lane", lane, model.lanes[lane].upsets_stored,
+                       placed[lane]));
+      expect_register(8'(REG_ECC_CORRECTED + 4 * lane), model.lanes[lane].ecc_corrected, $sformatf(" (ECC_CORRECTED[%0d])", lane));
+      expect_register(8'(REG_ECC_UNCORRECTABLE + 4 * lane), model.lanes[lane].ecc_uncorrectable,
+                      $sformatf(" (ECC_UNCORRECTABLE[%0d])", lane));
+      $display("ecc: lane %0d: %0d upset words read, ECC_CORRECTED %0d, ECC_UNCORRECTABLE %0d", lane, placed[lane],
+               model.lanes[lane].ecc_corrected, model.lanes[lane].ecc_uncorrectable);
+    end
+  endtask
+
   task automatic arm(int lane, bit double_error);
     lite_write(REG_INJECT, 32'h100 | (double_error << 4) | lane);
   endtask
@@ -1163,6 +1296,16 @@ module cib_tb;
     for (int lane = 0; lane < PORTS; lane++)
       if (model.lanes[lane].ecc_uncorrectable != 2 || model.lanes[lane].ecc_corrected < 1)
         fail($sformatf("lane %0d: injections not all seen", lane));
+
+    // Upset stored words in the packet buffer macros
+    $display("cycle %0d: ecc: %0d macro models enrolled for upsets", cycle, fakeregfile_128x64_upsets::names.size());
+    if (!find_buffer_macros())
+      finish_run();
+    set_ready(READY_RANDOM, READY_RANDOM, 80);
+    $display("cycle %0d: ecc: single upsets in every data column of every group", cycle);
+    upset_round(0);
+    $display("cycle %0d: ecc: check bit upsets, then single and double upsets one group at a time", cycle);
+    upset_round(1);
     end_test();
   endtask
 
