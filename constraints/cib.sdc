@@ -47,6 +47,39 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_in*]
 }
 
+# Decision loop: the order queue's output stage, the prefetched head records and the read engine's state
+set loop_patterns {
+  u_order_queue.stage_* u_order_queue.head_* u_order_queue.next_valid*
+  u_read_engine.g_lane*u_prefetch.first* u_read_engine.g_lane*u_prefetch.second*
+  u_read_engine.g_lane*u_prefetch.has_* u_read_engine.g_lane*u_prefetch.held*
+  u_read_engine.g_lane*u_prefetch.read_slot*
+  u_read_engine.read_pointer* u_read_engine.left* u_read_engine.more* u_read_engine.final_next*
+  u_read_engine.finish* u_read_engine.free_ptr* u_read_engine.packet_* u_read_engine.rd_addr*
+  u_read_engine.rd_empty* u_read_engine.release_count* u_read_engine.record_credit*
+  u_read_engine.discard_set* u_read_engine.hold_set*
+}
+
+# Keep 100 ps of the loop's setup slack for the discard ECO while the layout is built.
+# The ECO adds gates inside the loop on the frozen layout, so the flow sets LOOP_RESERVE and closes the loop registers
+# against a larger setup uncertainty. Sign-off leaves it unset and times them at the plain 30 ps.
+set loop_reserve [sdc_setting LOOP_RESERVE 0]
+if {$loop_reserve > 0} {
+  set loop_clock_pins {}
+  foreach pattern $loop_patterns {
+    set registers [get_cells -quiet $pattern -filter "is_sequential == 1"]
+    if {[llength $registers] == 0} {
+      error "cib.sdc: no decision loop register matches $pattern"
+    }
+    lappend loop_clock_pins {*}[get_pins -of_objects $registers -filter "is_clock == 1"]
+  }
+  set_clock_uncertainty -setup [expr {30 + $loop_reserve}] $loop_clock_pins
+
+  # Close the paths that the discard and hold registers launch earlier still: the ECO puts the port decode
+  # and flag tests between the queue's output stage and the loop in their place, about 250 ps later.
+  set discard_launch [get_cells -filter "is_sequential == 1" {u_read_engine.discard_set* u_read_engine.hold_set*}]
+  set_max_delay [expr {1000 - 30 - [sdc_setting DISCARD_RESERVE 250]}] -from $discard_launch
+}
+
 # Port groups
 set ingress_inputs [get_ports rx*]
 set egress_inputs [get_ports {m_axis_pkt_tready m_axis_rec_tready}]

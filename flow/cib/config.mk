@@ -34,6 +34,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Close the decision loop with 100 ps to spare for the discard ECO (constraints/cib.sdc)
+export LOOP_RESERVE = 100
+
 # Placement, with the scan chains stitched once the cells have places. The lanes' own
 # chains pass from the top's ports to the lane pins in the netlist.
 export PLACE_DENSITY = 0.60

@@ -142,3 +142,15 @@ dict for {inst one} $queued {
 }
 utl::info FLW 924 [format "Region for %d order queue registers and %d of their gates from (%.1f, %.1f) to (%.1f, %.1f)" \
   $registers [expr {[dict size $queued] - $registers}] $left $bottom $right $top]
+
+# Keep a spare area free beside the read engine, just south of the queue region, between the queue's
+# output stage and the decision logic, so that the gates of a later ECO in the loop have sites near both
+set spare_width 8.0
+set spare_height 5.4
+set spare_left [expr {($left + $right - $spare_width) / 2}]
+set spare_top [expr {$bottom - 1.08}]
+set spare [odb::dbBlockage_create $block [expr {round($spare_left * $dbu)}] \
+  [expr {round(($spare_top - $spare_height) * $dbu)}] [expr {round(($spare_left + $spare_width) * $dbu)}] \
+  [expr {round($spare_top * $dbu)}]]
+utl::info FLW 926 [format "Spare area of %.1f x %.1f um from (%.1f, %.1f)" $spare_width $spare_height \
+  $spare_left [expr {$spare_top - $spare_height}]]
