@@ -218,6 +218,7 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)
 
+include eco/eco.mk
 include tests/checks.mk
 include model/model.mk
 include tests/signoff.mk
