@@ -219,6 +219,7 @@ clean-top:
 	rm -rf $(TOP)
 
 include eco/eco.mk
+include tests/lockstep/lockstep.mk
 include tests/checks.mk
 include model/model.mk
 include tests/signoff.mk
