@@ -7,7 +7,10 @@ concrete cases through it: area and pins against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and the
 design's own hazards. Each row below is a case that broke the plan, with the
 fix now in it and the run that covers it. DR-1 to DR-13 come from the first
-review and DR-14 to DR-17 from a second review of the revised plan.
+review and DR-14 to DR-17 from a second review of the revised plan. DR-18 to
+DR-23 come from a read of the implementation after the base revision's first
+sign-off, and changed the constraints, the flow and the RTL of the read
+engine.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -152,12 +155,10 @@ margin was wrong, or a rare sequence misbehaves.
        synthesis sees those controls as constant and removes the logic that
        the ECO needs. The ECO would then need about 456 cells for the
        second-record select alone, against a budget of 300.
-     - The controls are held at 0 by kept tie cells, so the logic survives
-       synthesis. A trial ECO on the base netlist counts its cells before RTL
-       freeze.
-     - The trial ECO (``eco/README.rst``): the rule came to about 24 cells
-       and two flip-flops on the base netlist; the ECO's own sign-off is
-       still to be run
+     - The controls are driven by registers that kept tie cells load with 0,
+       so the logic survives synthesis and its paths are timed (DR-20).
+     - The ECO stage on the routed top (``eco/discard.tcl``) and the ECO
+       revision's sign-off (``signoff/cib_eco.toml``)
    * - DR-15
      - serious
      - A closing record takes the lane's record FIFO bypass while an older
@@ -179,3 +180,59 @@ margin was wrong, or a rare sequence misbehaves.
      - Traffic on a disabled port is counted as truncated packets.
      - A packet that starts on a disabled port changes no counter.
      - ``+test=admission``
+   * - DR-18
+     - minor
+     - The specification held two copies of its sections from "Levels and
+       names" to "Port budgets", with different lane budgets (0.6 against
+       0.75 ns on the east edge, 0.5 against 0.45 ns on ``rx_*``), so a
+       reader could not tell which budgets hold.
+     - One copy stays, the one whose budgets the constraints apply. CI
+       builds every document with docutils and fails on any warning.
+     - ``make ci-docs`` and its bad-input cases in ``make check-cases``
+   * - DR-19
+     - serious
+     - The decision loop's slack was never measured. With its discard and
+       hold paths timed, the worst loop path at SS read 62.8 ps, under the
+       100 ps that the discard ECO needs on the frozen layout.
+     - The constraints name the loop's registers once. The flow closes them
+       against 100 ps more setup uncertainty (``LOOP_RESERVE``), and sign-off
+       times the plain constraints. The loop group is reported on the routed
+       top and must keep 100 ps.
+     - ``flow/scripts/report_loop.tcl`` in the own scripts, run records 006
+       and 007
+   * - DR-20
+     - serious
+     - The discard and hold nets were driven by tie cells, so static timing
+       took them as constants, and about 5,100 cells of decision logic behind
+       them were never timed or sized. Launched from two flip-flops on a copy
+       of the routed top, those paths missed by 260 ps, and the top's worst
+       path fell to -532 ps.
+     - Both controls come from registers held at 0, and the flow closes the
+       paths from them 250 ps early, the delay of the ECO's port decode and
+       flag tests.
+     - ``flow/scripts/report_tie_launch.tcl`` (run record 006), the ECO
+       revision's timing
+   * - DR-21
+     - minor
+     - Flat timing printed ``min(0, slack)`` for setup, so every run read
+       "setup WNS 0.0 ps" and could not be compared with the levels' own
+       slack.
+     - It prints the worst setup and hold slack as measured and the worst
+       path into and out of each lane, and fails where a lane edge has no
+       constrained path.
+     - ``make flat-timing``, case ``flat_timing_edge``
+   * - DR-22
+     - minor
+     - ECC injection flips group 0 only, so the correction of the other
+       groups was never seen at the ports, and its mutant survived in the
+       lane.
+     - The bench upsets one and two bits of stored words in the macro
+       models, in every group, in data and check bits.
+     - ``+test=ecc``; the lane's mutants rose from 29 to 30 of 30
+   * - DR-23
+     - minor
+     - Crosstalk repair is turned off and no run analyses signal integrity,
+       and no document said so.
+     - The specification and the README list signal integrity among what
+       is not checked, with the reason.
+     - Not checked

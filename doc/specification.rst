@@ -204,7 +204,14 @@ need only a priority select. A zero-length or fully truncated packet is still
 sent as one empty read, so the packet and record streams stay in step.
 
 The loop must keep at least 10% of the period (100 ps) as slack at the slow
-corner, and spare area is left around the read engine for the ECO. Any later
+corner, and spare area is left beside the read engine for the ECO. The
+constraints name the loop's registers (the queue's output stage, the
+prefetched head records, the read pointer, beat count, free pointers and
+credits, and the discard and hold registers), and the flow closes them
+against 100 ps more setup uncertainty than sign-off uses. The paths from the
+discard and hold registers are closed 250 ps early, because the ECO puts its
+port decode and flag tests in their place. ``flow/scripts/report_loop.tcl``
+reports the group on the routed top and fails under 100 ps. Any later
 restructuring of the loop must keep the cycle-by-cycle behavior of all ports
 (see `Lockstep comparison`_).
 
@@ -493,8 +500,9 @@ gaps, centered on the egress pins, with the output stages between the east
 column and the pins.
 
 The die height is set by the lane column and the width by the egress path.
-The northern and southern parts of the band east of the lanes are lightly
-filled, and that spare area serves the ECO.
+A spare area of 8.0 x 5.4 um is kept free by a placement blockage just south
+of the queue region, between the queue's output stage and the decision
+logic. The ECO removes the blockage and places its decision gates there.
 
 Top pins
 --------
@@ -753,8 +761,12 @@ watchdog.
      - PACKETS, TRUNCATED, ERRORS, delivery, no count for a disabled port
    * - ``+test=ecc``
      - single and double injection on each lane, a second arm before the word
-       is written, arms on two lanes
-     - corrected data, ``tuser`` flag, ECC counters, exactly one word per arm
+       is written, arms on two lanes, then bit upsets in the stored words of
+       every lane's packet buffer: one data bit of every column in every
+       group, one check bit in every group, and one or two bits (data, check,
+       or one of each) in one group at a time and in several groups of a word
+     - corrected data, ``tuser`` flag, ECC counters, exactly one word per arm,
+       every upset word read once
    * - ``+test=registers``
      - every register, reset values, strobes, unused offsets, writes to
        read-only registers, a write and a read presented together, counter
@@ -778,6 +790,14 @@ watchdog.
      - zero-length and fully truncated packets, alone and between others,
        with an injection armed
      - empty beats, records, injection still armed afterwards
+
+The model of ``fakeregfile_128x64`` lets the bench upset stored bits. Every
+instance enrolls under its hierarchical name at time 0, and the bench marks
+bits of a word of an instance, which then read inverted until the bench
+clears them. The bench finds the packet buffer macros by the parts
+``u_laneN`` and ``u_packet_buffer.g_macro[m]`` of their names, which the
+synthesized and routed netlists keep in escaped names, so the same run works
+on the RTL and on the netlists of both levels.
 
 Figures
 -------
@@ -804,7 +824,7 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutant draw catches 45 of 50 mutants at the top and
-48 of 50 in the lane. The survivors below cannot be seen at the ports of the
+49 of 50 in the lane. The survivors below cannot be seen at the ports of the
 base revision, and are listed rather than tested.
 
 =======================================================  =====================================================
@@ -817,8 +837,6 @@ read engine ``next_ready`` select                        used only when a packet
 egress FIFO write clock gate fed an inverted clock       writes half a cycle early with the same data, which
                                                          only a read of the same word at that edge could see,
                                                          and the FIFO never does that (a timing fault)
-lane ECC correction of group 1, syndrome bit stuck       injection flips group 0 only, so group 1's syndrome
-                                                         is always 0 at the ports
 lane record FIFO ``stage_valid`` reset value             gives writes in reset to entries that are written
                                                          again before any read
 =======================================================  =====================================================
@@ -830,12 +848,15 @@ Lockstep comparison
 
 The first complete read engine, ``rtl/cib_read_engine.sv`` as committed in
 aaecdf9, is kept unchanged in the repository's history as the lockstep
-reference. After any restructuring of the decision loop, the top is
-built twice, once with each read engine, and both run the ``+test=mixed``
-stimulus with the same seed. All output ports are compared in each cycle.
-The result is a count of mismatching cycles, which must be 0, and it is
-delivered with the hand-off. In the ECO revision the comparison runs with the
-discard bit clear, against the base.
+reference. Its only later change drives ``discard`` and ``hold`` from
+registers held at 0 in place of the tie cells. The reference is that read
+engine with the rest of the RTL, every module renamed, and it runs beside
+the design under comparison on the same stimulus: ``+test=workload`` and
+``+test=mixed`` with seeds 1 to 4. All output ports are compared in each
+cycle. ``make lockstep`` compares the base RTL and the ECO revision's RTL
+with the discard bit clear, and ``make lockstep-netlist`` their final
+netlists. The result is a count of mismatching cycles, which must be 0, and
+it is delivered with the hand-off.
 
 ECO revision
 ------------
