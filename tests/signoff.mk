@@ -1,6 +1,6 @@
 # Project sign-off scripts
 
-.PHONY: own-signoff own-signoff-eco flat-timing scan-shift xcheck layout-targets check-cases-signoff
+.PHONY: own-signoff own-signoff-eco flat-timing scan-shift xcheck layout-targets loop-margin check-cases-signoff
 
 PARTITIONS := u_lane0 u_lane1 u_lane2 u_lane3
 
@@ -42,7 +42,7 @@ MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 own-signoff:
 	@echo "Own sign-off scripts on the $(REVISION) revision, results in $(OWN_HOME)"
 	@status=0; \
-	for step in flat-timing scan-shift xcheck layout-targets; do \
+	for step in flat-timing scan-shift xcheck layout-targets loop-margin; do \
 	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
@@ -117,6 +117,18 @@ layout-targets:
 	{ $(call layout_targets,$(TOP_DB),$(OWN_HOME)/layout/top.log,M7,); } || status=1; \
 	exit $$status
 
+# Decision loop at the slow corner: the base must keep 100 ps for the ECO, the ECO's is reported
+LOOP_DB = $(if $(filter eco,$(REVISION)),$(ECO_RESULTS),$(TOP_RESULTS))/6_final.odb
+LOOP_MARGIN = $(if $(filter eco,$(REVISION)),,100)
+
+loop-margin:
+	@mkdir -p $(OWN_HOME)/loop
+	@{ $(call layout_script,flow/scripts/report_loop.tcl,$(OWN_HOME)/loop/report_loop.txt,REPORT_DB=$(LOOP_DB) \
+	  REPORT_SDC=$(OWN_TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(call top_libs,slow)" \
+	  LOOP_MARGIN=$(LOOP_MARGIN)); } > /dev/null || { grep -E "^(LOOP|Loop worst)" $(OWN_HOME)/loop/report_loop.txt; \
+	  echo "LOOP MARGIN FAIL: see $(OWN_HOME)/loop/report_loop.txt"; exit 1; }
+	@grep -E "^(LOOP|Loop worst)" $(OWN_HOME)/loop/report_loop.txt
+
 # Each script on a bad input, where it must fail with the fault named, and on a good one: case, fault, command
 OWN_CASES := $(OWN_HOME)/cases
 CASE_FLAT_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
@@ -155,10 +167,6 @@ check-cases-signoff:
 
 # Hand-off views of both revisions, each in a folder of its own. The lane is the same database in both.
 HANDOFF_HOME ?= build/handoff
-LOCKSTEP_RESULT ?= build/lockstep/result.txt
-ECO_TOP_FILES = $(addprefix $(ECO_RESULTS)/6_final.,odb v spef gds) $(ECO)/scan_chains.txt \
-  $(ECO_SOURCE)/constraints/cib.sdc
-
 # Write the constraints of each mode as a file of its own: SDC, level, folder
 define mode_sdcs
 for mode in func shift; do \
@@ -200,32 +208,35 @@ endef
 
 # Notes and results that go with the views: folder
 define handoff_notes
-cp $(LOCKSTEP_RESULT) $(1)/lockstep_result.txt
+cat $(LOCKSTEP_RESULT) $(LOCKSTEP_NETLIST_RESULT) > $(1)/lockstep_result.txt
 cp doc/integration.rst $(1)/
 ls -l $(1) $(1)/cib_lane $(1)/cib
 endef
 
 handoff: handoff-base handoff-eco
 
-handoff-base: views-lane final-lane final-top $(LOCKSTEP_RESULT)
+handoff-base: views-lane final-lane final-top lockstep lockstep-netlist
 	rm -rf $(HANDOFF_HOME)/base
 	$(call handoff_lane,$(HANDOFF_HOME)/base)
 	$(call handoff_top,$(HANDOFF_HOME)/base,$(TOP_RESULTS),$(TOP_SDC),$(TOP)/scan_chains.txt)
 	$(call handoff_notes,$(HANDOFF_HOME)/base)
 
-handoff-eco: views-lane final-lane $(ECO_TOP_FILES) $(LOCKSTEP_RESULT)
+handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 	rm -rf $(HANDOFF_HOME)/eco
 	$(call handoff_lane,$(HANDOFF_HOME)/eco)
 	$(call handoff_top,$(HANDOFF_HOME)/eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints/cib.sdc,$(ECO)/scan_chains.txt)
 	$(call handoff_notes,$(HANDOFF_HOME)/eco)
 
-# Every level to GDS, then the sign-off command at each level and the own scripts
-signoff: layout
+# Both revisions to GDS, then the sign-off command at each level, the own scripts on both revisions and
+# the lockstep comparison. The lane's run stands for both revisions, since its database is the same.
+signoff: layout final-eco
 	@status=0; \
 	signoff run signoff/cib_lane.toml || status=1; \
 	signoff run signoff/cib.toml || status=1; \
+	signoff run signoff/cib_eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
+	$(MAKE) --no-print-directory lockstep lockstep-netlist || status=1; \
 	exit $$status
 
 .PHONY: handoff handoff-base handoff-eco signoff
