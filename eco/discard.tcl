@@ -85,6 +85,10 @@ proc gate {master name args} {
   foreach {pin net} $pairs {
     join_net [$inst findITerm $pin] $net
   }
+  # A net and a cell may not share a name in a Verilog netlist
+  if {$output_name eq $name} {
+    set output_name ${name}_y
+  }
   set net [odb::dbNet_create $::block $output_name]
   [$inst findITerm $output_pin] connect $net
   dict set ::rerouted $output_name $net
