@@ -599,43 +599,55 @@ if {$violations > 0} {
   utl::error ECO 10 "$violations routing violations are left, see $drc_report."
 }
 
-# Report the ECO's figures against the start
-set added_names {}
-set resized 0
-set moved 0
+# Report the ECO's figures against the start, fill cells apart
+proc is_fill {master_name} {
+  return [expr {[[$::db findMaster $master_name] getType] eq "CORE_SPACER"}]
+}
+set counts [dict create added 0 removed 0 resized 0 moved 0 flops_added 0 flops_removed 0 fill_added 0 fill_removed 0]
 set cells_now [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   dict set cells_now $name 1
   if {![dict exists $start $name]} {
-    lappend added_names $name
+    if {[is_fill $master]} {
+      dict incr counts fill_added
+    } else {
+      dict incr counts added
+      if {[[$inst getMaster] isSequential]} {
+        dict incr counts flops_added
+      }
+    }
     continue
   }
-  lassign [dict get $start $name] master location status
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
+  lassign [dict get $start $name] start_master location status
+  if {$master ne $start_master} {
+    dict incr counts resized
   }
   if {[$inst getLocation] ne $location} {
-    incr moved
+    dict incr counts moved
   }
 }
-set removed_names {}
 dict for {name entry} $start {
   if {![dict exists $cells_now $name]} {
-    lappend removed_names $name
-  }
-}
-set flops_added 0
-foreach name $added_names {
-  if {[[[$block findInst $name] getMaster] isSequential]} {
-    incr flops_added
+    set master [lindex $entry 0]
+    if {[is_fill $master]} {
+      dict incr counts fill_removed
+    } else {
+      dict incr counts removed
+      if {[[$db findMaster $master] isSequential]} {
+        dict incr counts flops_removed
+      }
+    }
   }
 }
 set figures [open $::env(ECO_FIGURES) w]
-foreach {label value} [list "cells added" [llength $added_names] "logic cells added" [llength $added] \
-  "cells removed" [llength $removed_names] "cells resized" $resized "cells moved" $moved "flops added" $flops_added \
-  "flops removed" 1 "nets rerouted" [dict size $rerouted] "fill cells replaced" $fill_removed \
-  "fill cells added" $fill_added] {
+foreach {label key} {"cells added" added "cells removed" removed "cells resized" resized "cells moved" moved \
+  "flops added" flops_added "flops removed" flops_removed "fill cells added" fill_added "fill cells removed" fill_removed} {
+  puts $figures "$label: [dict get $counts $key]"
+  puts "ECO $label: [dict get $counts $key]"
+}
+foreach {label value} [list "gates and flops of the edit" [llength $added] "nets of the edit" [dict size $rerouted]] {
   puts $figures "$label: $value"
   puts "ECO $label: $value"
 }
