@@ -1097,7 +1097,8 @@ module cib_tb;
   endfunction
 
   // Find the macro models of every lane's packet buffer among those enrolled for upsets.
-  // Netlists keep the hierarchy in escaped names, so the names are matched by their parts.
+  // Netlists keep the hierarchy in escaped names, and sign-off's flattening prefixes instance names, so the
+  // names are matched by their parts.
   function automatic bit find_buffer_macros();
     bit found;
     found = 1;
@@ -1106,7 +1107,7 @@ module cib_tb;
         int hits;
         hits = 0;
         foreach (fakeregfile_128x64_upsets::names[slot])
-          if (contains(fakeregfile_128x64_upsets::names[slot], $sformatf("dut.u_lane%0d.", lane))
+          if (contains(fakeregfile_128x64_upsets::names[slot], $sformatf("u_lane%0d.", lane))
               && contains(fakeregfile_128x64_upsets::names[slot], $sformatf("u_packet_buffer.g_macro[%0d].", macro))) begin
             buffer_slots[lane][macro] = slot;
             hits++;
