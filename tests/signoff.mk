@@ -229,11 +229,14 @@ handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 
 # Both revisions to GDS, then the sign-off command at each level, the own scripts on both revisions and
 # the lockstep comparison. The lane's run stands for both revisions, since its database is the same.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: layout final-eco
 	@status=0; \
-	signoff run signoff/cib_lane.toml || status=1; \
-	signoff run signoff/cib.toml || status=1; \
-	signoff run signoff/cib_eco.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cib_lane.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cib.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cib_eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
 	$(MAKE) --no-print-directory lockstep lockstep-netlist || status=1; \
