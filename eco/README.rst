@@ -1,12 +1,12 @@
 Discard ECO
 ===========
 
-The ECO revision adds the discard bit (CONTROL bit 8) and drives the read
-engine's ``discard`` and ``hold`` nets from it in place of the two
-``cib_tie_low`` cells of the base. While the bit is set, a packet whose record
-has the error or truncated flag is released unread and the next packet issues
-in the same decision. The frozen RTL stays as it is. The change is the patch
-``discard.patch``, which is applied to a copy of the checkout.
+The ECO revision adds the DISCARD bit (CONTROL bit 8) and lets it drive the
+read engine's ``discard`` and ``hold`` nets, which the base holds at 0. While
+the bit is set, a packet whose record has the error or truncated flag is
+released unread and the next packet issues in the same decision. The frozen
+RTL and testbench stay as they are. Every RTL and testbench change of the
+revision is in ``discard.patch``, which is applied to a copy of the checkout.
 
 What the patch changes
 ----------------------
@@ -19,78 +19,287 @@ What the patch changes
      - Change
    * - ``rtl/cib_registers.sv``
      - CONTROL bit 8 (``discard_enable``), written with ``wstrb[1]``, read
-       back, cleared by a ``clk`` reset
+       back at bit 8, cleared by a ``clk`` reset
    * - ``rtl/cib_control.sv``, ``rtl/cib.sv``
-     - carry ``discard_enable`` to ``u_read_engine``
+     - carry ``discard_enable`` to the new input of ``u_read_engine``
    * - ``rtl/cib_read_engine.sv``
-     - registered copy ``discard_set`` beside the loop, ``discard`` set when
-       the head record is flagged, ``hold`` set when the packet behind a
-       discarded one is flagged too
+     - The two ``cib_tie_low`` cells and ``hold_set`` are removed, and
+       ``discard_set`` samples ``discard_enable``. ``discard`` is
+       ``discard_set`` with a flagged head record, and ``hold`` is set when
+       the packet behind a discarded one is flagged too.
+   * - ``tb/cib_model_pkg.sv``
+     - The model keeps the bit, reads it back, and gives each flagged packet
+       the outcome that the setting at its decision calls for.
+   * - ``tb/cib_stimulus_pkg.sv``
+     - error frames, which close with the error flag in the cycle in which a
+       good frame of the same length would close, and traffic that mixes both
+   * - ``tb/cib_tb.sv``
+     - the discard cases below, and the read-back of bit 8 in the register
+       run
 
 A flagged packet behind a discarded one is held for one cycle, so only one
 packet is dropped in a decision. It is dropped at the next decision as the new
-head.
+head. ``rtl/cib_tie_low.sv`` stays in the copy, but nothing instantiates it,
+so ``designs/cib_eco.json`` does not list it.
 
 Applying the patch
 ------------------
 
-Copy the checkout and apply the patch from its root::
+``make eco-source`` copies ``rtl/``, ``tb/``, ``models/``, ``tests/``,
+``constraints/``, ``design.json`` and ``designs/`` to ``build/eco/source`` and
+applies the patch there. To apply it by hand, run this from the root of a copy
+of the checkout::
 
    patch -p1 < eco/discard.patch
 
-The Makefile has no ECO target yet. The copy builds and synthesizes with the
-same targets as the base, for example ``make synth-top``.
+The ECO top's sign-off configuration, ``signoff/cib_eco.toml``, reads the
+patched copy through ``designs/cib_eco.json``.
 
-Trial ECO
+Testbench
 ---------
 
-Both tops were synthesized with the project's synthesis script and settings
-of ``make synth-top`` (two threads), with the lane as a black box timed by its
-routed slow view.
+The sign-off command takes at most twelve runs, so the ECO bench keeps the
+twelve runs of the base and adds its cases to them. Each run first does what
+it does in the base with DISCARD at 0, and then sets the bit for the cases in
+the table. The port enables are written through ``wstrb[0]`` alone and
+DISCARD through ``wstrb[1]`` alone, so that neither write changes the other
+field.
 
-=================================  ==========  ==========  ==========
-Figure                             Base        Patched     Difference
-=================================  ==========  ==========  ==========
-cells                              33,739      30,170      -3,569
-registers                          9,582       9,584       +2
-area (um\ :sup:`2`)                26,284.8    26,131.8    -153.0
-worst slack at synthesis (ps)      -199.3      -140.1      +59.2
-=================================  ==========  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-The whole-top difference is not the ECO's size. A new synthesis restructures
-the whole top (about 3,400 fewer inverters and 1,200 fewer AO221 cells, for
-example), so the ECO must be made as an edit of the frozen netlist and not by
-synthesizing the patched RTL again.
+   * - Run
+     - Cases with DISCARD set
+   * - ``workload``
+     - none
+   * - ``drain``
+     - A backlog of 120 single-beat packets, each behind a flagged packet of
+       another lane, must drain at one beat a cycle. A backlog of 72
+       single-beat packets, each behind a flagged packet of its own lane, is
+       drained and its rate printed. Pairs of a flagged and a good packet of
+       one lane are held behind a long packet of another lane, and are taken
+       in the cycle in which the lane's next record arrives (13 arrival times
+       on every lane) and at every position of the lane's spare record ring
+       (18 rounds on every lane).
+   * - ``latency``
+     - Two packets close in one cycle on two ports and the lower one is
+       flagged, on every pair of ports. The good packet must leave within
+       the idle latency, because it issues in the decision that drops the
+       other. Three ports with the two lower ones flagged, and a flagged
+       packet between two good ones, may take one cycle more.
+   * - ``mixed``
+     - DISCARD is set while a flagged packet is being read, which must leave
+       whole. It is cleared while three flagged packets wait behind a long
+       packet stalled by the packet stream, and all three must leave. It is
+       then changed eight times while flagged and good packets stream under
+       random ``tready``.
+   * - ``rules``
+     - every kind of rule break on every port again, with runs of three error
+       frames back to back in each lane. No flagged packet may leave.
+   * - ``admission``
+     - The four admission rounds again. Their packets truncated at a full
+       buffer (one of them to length 0) and their force-closed packets are
+       dropped, 16 in all, and the later rounds fill the lanes that dropped
+       them to the word and packet limits. Then a packet truncated at 128
+       words is dropped on every port, and a 1518-byte frame behind it must
+       find the words free.
+   * - ``ecc``
+     - An injection is armed on each lane ahead of an error frame. The frame
+       is dropped, the injection is used up, no ECC counter moves and the
+       good frame behind it leaves clean.
+   * - ``registers``
+     - CONTROL reads 0x10F after all ones are written and keeps bit 8 through
+       writes without ``wstrb[1]``. Bit 8 is written alone through
+       ``wstrb[1]``.
+   * - ``reset_core``
+     - A one-cycle ``rst_n`` pulse in mid-traffic with flagged packets being
+       dropped. CONTROL must read 0 after it, and once the enables are
+       written alone, flagged packets must be delivered again.
+   * - ``reset_lite``
+     - ``lite_rst_n`` with DISCARD set. CONTROL must still read 0x10F.
+   * - ``stalls``
+     - flagged and good traffic under long and short stalls of both streams,
+       and flagged packets among short ones while the record stream stalls
+   * - ``zero``
+     - 60 steps in which all four ports start and close a packet in the same
+       cycles, zero-length in every third step, with a random set of them
+       flagged, so that drops, holds and issues meet in one decision
 
-The ECO's own logic was counted in the patched netlist instead. The cells whose
-inputs are only the record flag registers, the queue head and next ports and
-``discard_set`` number 26, against 8 inverters in the base, which gives 18
-cells for the flag tests, ``discard`` and ``hold``. The register side adds 4
-cells for the write of the bit and 1 in the read-back of bit 8, and the copy
-register 1 for its reset. That is about 24 cells and two flip-flops, in place
-of two tie cells, against the specification's estimate of 22 gates and two
-flip-flops for the new logic. In the base netlist the tie outputs drive the
-second retire and second record select (``u_discard_tie`` 2 loads,
-``u_hold_tie`` 1 load), so the two-at-a-time paths were kept.
+The model gives a flagged packet its outcome when its record beat is sampled,
+dropped while DISCARD is set and delivered while it is clear. A write that
+changes DISCARD gives the new outcome to every flagged packet whose record
+beat was sampled in the cycle before the write's handshake or later, as the
+interface specification states. A flagged packet that was already waiting
+may follow either setting. The bench takes it as delivered if its first beat
+or record is the one on offer, and as dropped otherwise, and then holds both
+streams to that outcome.
 
-Both worst paths are in the order queue's write side (``bank_port`` in the
-base, ``write_row`` in the patched top), and no read engine path is among the
-20 worst of either run. The decision loop's own slack after the ECO was not
-measured.
+A stream passes over a dropped packet when a later packet appears on it. When
+both streams wait for a flagged packet with nothing valid for 26 cycles (twice
+the latency limit), the packet is taken as dropped. The model frees a dropped
+packet's words only from then on, so the bench never sends a beat whose
+admission depends on a drop that it has not seen yet.
 
-Simulation
-----------
+Results
+-------
 
-The twelve runs of the testbench were run on the patched RTL with the bit
-clear. Eleven pass unchanged. ``+test=registers`` fails two checks, because
-CONTROL now reads back bit 8: after all ones are written it reads 0x10F where
-the bench expects 0xF, and it still reads 0x10F after the write with no
-strobe. The bench's expected values must change with the ECO.
+All twelve runs pass on the patched RTL, with their default seed and with
+``+seed=1`` to ``+seed=8``. The sign-off command timed them at 1.5 s together
+in Verilator. The table gives the default seed.
 
-A directed test with the bit set (kept outside the repository) sent error
-packets back to back on one port and on all ports in the same cycles, packets
-truncated at a full buffer, about 170 words of error packets followed by 120 words
-of good ones on one port with ``tready`` low, and a backlog of single-beat
-packets each behind an error packet. It passed. No flagged packet or record
-left, 286 packets were discarded, the good packets left intact and in order,
-and the backlog drained at one beat a cycle (96 beats in 96 ready cycles).
+==============  ======  =======  ===========================================
+Run             Cycles  Dropped  Figures with DISCARD set
+==============  ======  =======  ===========================================
+``workload``    2,804   0        line rate 100%
+``drain``       21,232  532      120 beats in 120 ready cycles behind
+                                 flagged packets of other lanes, 144 in 156
+                                 behind flagged packets of their own lanes
+``latency``     1,184   11       12 cycles behind one drop, 13 behind two
+                                 (idle latency 12)
+``mixed``       14,598  42       38 dropped and 39 delivered while the bit
+                                 changed, 12 of them held at a change
+``rules``       1,150   129
+``admission``   15,956  20       16 dropped in the rounds, 4 cut frames
+``ecc``         4,408   4
+``registers``   1,868   0
+``reset_core``  7,356   17       19 flagged packets delivered after the
+                                 reset
+``reset_lite``  1,076   0
+``stalls``      3,442   135
+``zero``        1,930   126
+==============  ======  =======  ===========================================
+
+A backlog in which each good packet follows a flagged packet of its own lane
+drains at less than one beat a cycle. Each such decision takes two records of
+one lane, and a lane delivers one record a cycle to its prefetch, so once the
+eight prefetched records are used the pairs issue at most one good packet
+every second cycle. In the run above the 64-beat egress FIFO, filled while the head was
+held, hides most of that. When the flagged and the good packets alternate
+between lanes, the backlog drains at one beat a cycle.
+
+Coverage and mutants
+--------------------
+
+The sign-off command's function checks (``--only
+design,bench,coverage,mutants``) were run on the patched copy, with a
+configuration that names ``designs/cib_eco.json``, and all four pass. The
+twelve runs cover 747 of 747 lines and 313 of 313 branches of the RTL. The
+mutant draw catches 29 of 30 mutants over all modules and 20 of 20 in control
+logic. One more was proved equivalent, the reset value of ``discard_set``,
+which nothing can see because the queue is empty in reset. The survivor is the
+egress FIFO write clock gate fed an inverted clock, the timing fault that the
+specification lists for the base.
+
+A second draw (``--seed 2``, mutants only) catches 26 of 30 and 19 of 20. Its
+survivors are these.
+
+=====================================================  ===================================================
+Survivor                                               Why the runs do not see it
+=====================================================  ===================================================
+lane 3 prefetch, bit 3 of ``next_held[2]`` stuck at 0  It is used only when two records retire, which
+in ``has_first``                                       leaves at most six, so the bit is always 0. The
+                                                       proof did not finish in its minute.
+lane 0 buffer macro 6, write clock gate test enable    The macro's write enable still guards every write,
+stuck at 1                                             so only power changes.
+lane 3 decoder, byte 13 left out of the all-idle test  No rule break puts a stray byte in byte 13 of an
+                                                       otherwise idle beat.
+lane 2 record FIFO, ``stage_valid`` reset value        listed in the specification for the base
+lane 3 decoder, ``idle_above[0]`` stuck at 1           No rule break follows a terminate in byte 0 with
+                                                       bytes that are not idle.
+=====================================================  ===================================================
+
+The two decoder survivors are gaps of the base bench's rule breaks in the
+lane, and the ECO does not touch that logic.
+
+Faults planted in a copy of the patched RTL, one at a time, were caught by the
+runs below. With the ``hold`` term removed, eight of the twelve runs fail, the
+latency run with these lines, and all twelve pass on the patch as delivered::
+
+   ERROR cycle 740: record of packet 22 (port 2, 33 bytes): 00000005002100000000000000000000, expected 000000020021168daf99a8de01f82005
+   ERROR cycle 741: record with no packet expected (000000020021168daf99a8de01f82005)
+
+The last four rows are the base survivors that the specification lists,
+planted as it describes them. The order queue and ``next_ready`` ones were not
+drawn for the ECO top, and the two prefetch ones were drawn and caught there
+too.
+
+===================================================  ====================================================
+Fault                                                Runs that fail
+===================================================  ====================================================
+``hold`` held at 0                                   latency, rules, mixed, admission, ecc, reset_core,
+                                                     zero, stalls
+``discard_set`` held at 0                            all but workload, registers and reset_lite
+CONTROL bit 8 not read back                          registers, reset_lite, ecc, admission
+``discard_enable`` kept by a ``clk`` reset           reset_core
+truncated flag left out of the head flag test        admission
+truncated flag left out of the next flag test        admission
+no release count for a dropped packet                drain, admission
+no free pointer update for a dropped packet          admission
+order queue count, bit 5 stuck at 0 (retire of 2)    drain, stalls
+``next_ready`` with ``next_port[1]`` inverted        latency by its own check, and four more runs by the
+                                                     prefetch's underflow assertion
+lane 0 prefetch ``spare_second`` bit 58 stuck at 1   drain, stalls (every slot), drain (slot 1 alone, as
+                                                     drawn)
+lane 3 prefetch ``read_slot`` bit 1 stuck at 1 when  drain
+one spare record moves
+===================================================  ====================================================
+
+The ECO stage
+-------------
+
+The ECO is not a new synthesis. ``eco/discard.tcl`` edits the routed base
+top (``build/cib/results/asap7/cib/base/6_final.odb``) and ``make eco``
+runs it; ``make final-eco`` then fills the result and writes its GDS with
+the flow's finishing stage. The lanes' databases and the top's clock tree,
+pins and outline stay as they are. The script finds every register it reads
+by its source name and changes the netlist in this order:
+
+#. adds the CONTROL bit 8 register beside the read data register, on that
+   register's clock leaf, scan enable and scan chain, with its write decode
+   (from the request registers of the AXI4-Lite slave), its clear in reset,
+   and an OR into bit 8 of the read data register's input;
+#. loads the read engine's ``discard_set`` from the new bit in place of its
+   tie cell;
+#. decodes the head and next ports beside the queue's output stage, and
+   tests each head record's error and truncated flags beside its registers,
+   so that those registers see only short new loads;
+#. puts the decision gates into the spare area south of the queue region:
+   one NAND a lane for the head's flag, one AOI22 a lane for the packet
+   behind it, and a NAND each in front of the existing ``discard`` and
+   ``hold`` nets, which keep their loads and wires;
+#. removes ``hold_set``, its reset gate and the tie cell, and closes its
+   scan chain over it;
+#. routes what changed, mends the markers left, and sizes and buffers where
+   the new logic cost slack.
+
+The new cells in the read engine and the register block take the places of
+fill cells next to what they read; the rest of each fill cell's width is
+filled again.
+
+Figures of the edited database, from ``build/cib_eco/eco_figures.txt`` and the
+frozen check of ``signoff/cib_eco.toml``, on the base top of this commit:
+
+=============================================  ==================================
+Figure                                         ECO
+=============================================  ==================================
+gates and flops of the edit                    66 (65 gates, 1 flip-flop)
+cells added, as the frozen check counts them   76 (the edit and 10 hold buffers)
+cells removed                                  3 (``hold_set``, its reset gate,
+                                               the tie cell)
+cells moved, resized                           3, 15 (repair on the routed wires)
+flip-flops added, removed                      1, 1
+scan chains changed                            chain 27 (the new flop, 795),
+                                               chain 21 (``hold_set`` out, 793)
+nets of the edit, nets rerouted                108, 325
+clock tree, pins, pin order, outline           unchanged
+routing violations                             0
+=============================================  ==================================
+
+The loop's worst slack at SS, by the layout tool's extraction, went from
++186.6 ps on the base to +18.7 ps on the ECO revision, and the top's worst
+from +10.3 to +11.4 ps after the repair. Sign-off's own figures are in
+``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
+decode and flag tests in the spare area, let the queue's output stage and
+the lane 3 record registers drive wires of 45 to 60 um, and missed by
+155 ps; the tests now stand beside their registers (run record 007).
