@@ -268,8 +268,9 @@ by its source name and changes the netlist in this order:
    one NAND a lane for the head's flag, one AOI22 a lane for the packet
    behind it, and a NAND each in front of the existing ``discard`` and
    ``hold`` nets, which keep their loads and wires;
-#. removes ``hold_set``, its reset gate and the tie cell, and closes its
-   scan chain over it;
+#. removes ``hold_set``, its reset gate and the tie cell, closes its scan
+   chain over it, and feeds each changed scan input straight from the flop
+   before it in the chain list, removing repair buffers left without load;
 #. routes what changed, mends the markers left, and sizes and buffers where
    the new logic cost slack.
 
@@ -284,22 +285,23 @@ frozen check of ``signoff/cib_eco.toml``, on the base top of this commit:
 Figure                                         ECO
 =============================================  ==================================
 gates and flops of the edit                    66 (65 gates, 1 flip-flop)
-cells added, as the frozen check counts them   76 (the edit and 10 hold buffers)
-cells removed                                  3 (``hold_set``, its reset gate,
-                                               the tie cell)
-cells moved, resized                           3, 15 (repair on the routed wires)
+cells added, fill cells apart                  78 (the edit and 12 repair buffers)
+cells removed                                  8 (``hold_set``, its reset gate,
+                                               the tie cell, and 5 buffers left
+                                               without load on scan paths)
+cells moved, resized                           3, 22 (repair on the routed wires)
 flip-flops added, removed                      1, 1
 scan chains changed                            chain 27 (the new flop, 795),
                                                chain 21 (``hold_set`` out, 793)
-nets of the edit, nets rerouted                108, 325
+nets of the edit                               109
 clock tree, pins, pin order, outline           unchanged
 routing violations                             0
 =============================================  ==================================
 
 The loop's worst slack at SS, by the layout tool's extraction, went from
-+186.6 ps on the base to +18.7 ps on the ECO revision, and the top's worst
-from +10.3 to +11.4 ps after the repair. Sign-off's own figures are in
-``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
++186.6 ps on the base to +22.9 ps on the ECO revision, and the top's worst
+from +10.3 to +11.0 ps after the repair. Sign-off's own figures, with the
+frozen check's counts, are in ``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
 decode and flag tests in the spare area, let the queue's output stage and
 the lane 3 record registers drive wires of 45 to 60 um, and missed by
 155 ps; the tests now stand beside their registers (run record 007).

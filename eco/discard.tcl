@@ -95,6 +95,55 @@ proc gate {master name args} {
   return $net
 }
 
+# Scan chains from the chain list: the flop that follows each flop
+set chain_next [dict create]
+set chain_file [open $::env(ECO_CHAINS_IN)]
+set previous ""
+foreach line [split [read $chain_file] \n] {
+  set name [string trim $line]
+  if {[string match "chain *" $line] || [string match "#*" $line] || $name eq ""} {
+    set previous ""
+    continue
+  }
+  if {$previous ne ""} {
+    dict set chain_next $previous $name
+  }
+  set previous $name
+}
+close $chain_file
+
+# Feed the scan input of the flop that follows a flop in its chain from a net. Repair may have put buffers
+# on the old scan path that also drive logic; one left with no load is removed.
+proc feed_next_scan_input {flop net} {
+  set name [$flop getName]
+  if {![dict exists $::chain_next $name]} {
+    utl::error ECO 12 "$name is the last flop of its chain or in none."
+  }
+  set next [$::block findInst [dict get $::chain_next $name]]
+  set scan_input [$next findITerm SI]
+  set old [$scan_input getNet]
+  join_net $scan_input $net
+  while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    join_net $input [odb::dbNet_create $::block "[$inst getName]_removed"]
+    lappend ::scan_buffers_removed [$inst getName]
+    set dead [list [$input getNet] $old]
+    odb::dbInst_destroy $inst
+    foreach dead_net $dead {
+      dict unset ::rerouted [$dead_net getName]
+      odb::dbNet_destroy $dead_net
+    }
+    set old $upstream
+  }
+}
+set scan_buffers_removed {}
+
 # Put a new gate in front of an existing net: its old driver moves to a new net, which the gate reads.
 # The net keeps its loads and wires, so only the short stretch at the driver is routed again.
 proc insert_driver {net new_name} {
@@ -271,11 +320,7 @@ set behind_flagged [any_flagged eco_behind_flagged $behind_passes]
 # registers' QN, so each is one NAND of the copy and the flags.
 set discard_n [pin_net $copy QN]
 set copy_n [insert_driver $discard_n eco_discard_set_n]
-foreach iterm [$discard_n getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    join_net $iterm $copy_n
-  }
-}
+feed_next_scan_input $copy $copy_n
 set copy_q [gate INVx2_ASAP7_75t_R eco_discard_set_inv A $copy_n Y eco_discard_set]
 gate NAND2x2_ASAP7_75t_R eco_discard A $copy_q B $head_flagged Y eco_discard_n
 drive [lindex $added end] Y $discard_n
@@ -290,11 +335,7 @@ drive [lindex $added end] Y $hold_n
 
 # Take the hold register out of its scan chain and remove it with its reset gate and both tie cells
 set removed {}
-foreach iterm [$hold_n getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    join_net $iterm $hold_scan_in
-  }
-}
+feed_next_scan_input $hold_register $hold_scan_in
 lassign [tied_input $hold_register] hold_gate hold_input hold_tie
 set hold_name [$hold_register getName]
 puts "Hold register $hold_name, its gate [$hold_gate getName], its tie cell [$hold_tie getName] with [llength [[pin_net $hold_tie L] getITerms]] pins on its net"
@@ -332,15 +373,11 @@ foreach inst [lsort -unique $remove] {
     }
   }
 }
-puts "Removed [llength $removed] cells: $removed"
+puts "Removed [llength $removed] cells: $removed, and scan path buffers left without load: $scan_buffers_removed"
 
 # Put the new flop into the read data register's scan chain, right after it
 set read_output [pin_net $read_back QN]
-foreach iterm [$read_output getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-    join_net $iterm $enable_n
-  }
-}
+feed_next_scan_input $read_back $enable_n
 join_net [$enable findITerm SI] $read_output
 
 # Rewrite the chain list: the hold register leaves its chain and the new flop follows the read data register
