@@ -711,6 +711,13 @@ happens to DISCARD.
    * - an injection armed ahead of a flagged packet
      - If the injection falls in a word of the discarded packet, it is used up
        and never seen. No ECC counter changes and no ``tuser`` bit is set.
+   * - a backlog in which each unflagged packet follows a flagged one of its
+       own lane
+     - Each decision takes two records of that lane, which receives one record
+       a cycle, so once its eight prefetched records are used at most one
+       unflagged packet is taken every second cycle. Where flagged and
+       unflagged packets alternate between lanes, the backlog drains at one
+       beat a cycle.
 
 Counters
 --------

@@ -841,7 +841,10 @@ lane record FIFO ``stage_valid`` reset value             gives writes in reset t
                                                          again before any read
 =======================================================  =====================================================
 
-The ECO revision's bench, with the discard bit set, reaches the first three.
+The ECO revision's bench, with the discard bit set, catches the first three
+when they are planted in the patched RTL. Its own draw catches 29 of 30
+mutants and 20 of 20 in control logic, and leaves only the egress FIFO clock
+gate above.
 
 Lockstep comparison
 -------------------

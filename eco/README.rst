@@ -145,7 +145,7 @@ Results
 -------
 
 All twelve runs pass on the patched RTL, with their default seed and with
-``+seed=1`` to ``+seed=8``. The sign-off command timed them at 1.5 s together
+``+seed=1`` to ``+seed=8``. The sign-off command timed them at 1.6 s together
 in Verilator. The table gives the default seed.
 
 ==============  ======  =======  ===========================================
@@ -174,9 +174,9 @@ A backlog in which each good packet follows a flagged packet of its own lane
 drains at less than one beat a cycle. Each such decision takes two records of
 one lane, and a lane delivers one record a cycle to its prefetch, so once the
 eight prefetched records are used the pairs issue at most one good packet
-every second cycle. In the run above the 64-beat egress FIFO, filled while the head was
-held, hides most of that. When the flagged and the good packets alternate
-between lanes, the backlog drains at one beat a cycle.
+every second cycle. In the run above the 64-beat egress FIFO, filled while
+the head was held, hides most of that. When the flagged and the good packets
+alternate between lanes, the backlog drains at one beat a cycle.
 
 Coverage and mutants
 --------------------
