@@ -26,7 +26,8 @@ ci:
 	@awk '$$3 == "pass" { passed++ } $$3 != "pass" { failed++ } \
 	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit failed > 0 }' $(CI_HOME)/steps.txt
 
-# Sign-off on the sources, with coverage and mutants. CI_MUTANTS=0 leaves the mutants out of a quick local run.
+# Sign-off on the sources of both revisions, with coverage and mutants. CI_MUTANTS=0 leaves the mutants out
+# of a quick local run.
 CI_MUTANTS ?= 1
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage
 ifeq ($(CI_MUTANTS),1)
@@ -37,6 +38,8 @@ ci-signoff:
 	@status=0; \
 	signoff run signoff/cib_lane.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_lane || status=1; \
 	signoff run signoff/cib.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_top || status=1; \
+	$(MAKE) --no-print-directory eco-source && \
+	signoff run signoff/cib_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out build/signoff/ci_eco || status=1; \
 	exit $$status
 
 # Lane flow through global placement, in a folder of its own
