@@ -17,5 +17,11 @@ set pixels 1600
 if {[info exists ::env(PICTURE_PIXELS)]} {
   set pixels $::env(PICTURE_PIXELS)
 }
+# Draw a window of the die where one is given, in microns
+if {[info exists ::env(PICTURE_AREA)]} {
+  lassign $::env(PICTURE_AREA) left bottom right top
+  set width [expr {$right - $left}]
+  lappend options -area [list $left $bottom $right $top]
+}
 save_image {*}$options -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
 puts "Wrote $::env(PICTURE_PNG)"
