@@ -619,6 +619,9 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# Fill the rest of the spare area's rows, so that the wells of the new cells join the taps of their rows
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+
 # Connect the new cells' supplies
 global_connect
 
