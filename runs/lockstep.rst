@@ -70,6 +70,10 @@ at 0.
 Results
 =======
 
+The results below are those of ``make signoff`` from a clean checkout of
+commit c520490, which runs ``make lockstep`` and ``make lockstep-netlist``
+after the sign-off of both revisions.
+
 ============================  =========  =====  ====================================  ===========
 Comparison                    Test       Seeds  Cycles compared                       Mismatching
 ============================  =========  =====  ====================================  ===========
@@ -79,15 +83,17 @@ reference, ECO RTL            workload   1-4    2,804 each, 11,216 in all       
 reference, ECO RTL            mixed      1-4    12,982, 13,298, 13,222, 13,032        0
 reference, base netlists      workload   1-4    2,804 each, 11,216 in all             0
 reference, base netlists      mixed      1-4    12,982, 13,298, 13,222, 13,032        0
+reference, ECO netlists       workload   1-4    2,804 each, 11,216 in all             0
+reference, ECO netlists       mixed      1-4    12,982, 13,298, 13,222, 13,032        0
 ============================  =========  =====  ====================================  ===========
 
-The bench passed on the design under comparison in every run. The netlist
-runs simulate the base top's final netlist, built from 9b345e1 with the
-discard and hold flip-flops (``u_read_engine.discard_set``,
-``u_read_engine.hold_set``), and the lane's final netlist in all four lane
-places, from X, with the kit's cell models. Each took up to about 7 s on four
-threads, compile included, so the whole workloads are run on the netlists as
-well as on the RTL.
+The bench passed on the design under comparison in every run. The ECO RTL is
+the copy that ``make eco-source`` patches, with its discard bit clear. The
+netlist runs simulate each top's final netlist, the ECO's being the edited
+base top, with the lane's final netlist in all four lane places, from X,
+with the kit's cell models. Each took up to about 7 s on four threads,
+compile included, so the whole workloads are run on the netlists as well as
+on the RTL. The hand-off ships both result files as ``lockstep_result.txt``.
 
 Bad input
 =========
@@ -112,14 +118,8 @@ the first discarded packet.
 Not checked
 ===========
 
-* ``eco/discard.patch`` is written against the tie cells of aaecdf9, and its
-  second hunk of ``rtl/cib_read_engine.sv`` fails on 9b345e1, so
-  ``make lockstep`` stops at ``make eco-source``. The ECO RTL rows above
-  come from the same patch applied to the read engine of aaecdf9 with the
-  rest of the checkout. They must be run again with a patch that applies to
-  the checkout, which the target picks up by itself.
-* The ECO's final netlist (``build/cib_eco/results/asap7/cib/eco/6_final.v``)
-  does not exist yet, so ``make lockstep-netlist`` fails its eight ECO runs
-  with ``No netlist``. The comparison of the ECO netlist is still to be run.
 * Cycles before the reset reaches the registers compare X with X and count
   as matching.
+* The ECO revision is compared with its discard bit clear only; with the bit
+  set its outputs differ from the base by design, and its own bench checks
+  them.

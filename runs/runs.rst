@@ -98,3 +98,62 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 6,828
      - `Sign-off of both levels <005_signoff.rst>`_
+   * - 6
+     - 0d0c29a
+     - ``cib``
+     - GDS
+     - +10.3
+     - 0
+     - +12.3
+     - 14
+     - 0
+     - 6,828
+     - `Decision loop margin and discard paths <006_loop_margin.rst>`_
+
+   * - 7
+     - 5f8c664
+     - ``cib_eco``
+     - ECO to GDS
+     - +11.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 6,834
+     - `Discard ECO on the routed top <007_discard_eco.rst>`_
+
+   * - 8
+     - c520490
+     - ``cib_lane``
+     - sign-off, PASS
+     - +155.8
+     - 0
+     - +9.5
+     - 12
+     - 0
+     - 1,581
+     - `Release 1.0 <008_release.rst>`_
+
+   * - 8
+     - c520490
+     - ``cib``
+     - sign-off, PASS
+     - +41.2
+     - 0
+     - +12.2
+     - 14
+     - 0
+     - 6,828
+     - `Release 1.0 <008_release.rst>`_
+
+   * - 8
+     - c520490
+     - ``cib_eco``
+     - sign-off, PASS
+     - +27.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 6,834
+     - `Release 1.0 <008_release.rst>`_
