@@ -703,19 +703,17 @@ decision logic behind them were neither timed nor sized.
 The ECO loads ``discard_set`` from the new CONTROL bit, drives ``discard``
 from ``discard_set`` and the head's flag test, drives ``hold`` from
 ``discard`` and the next record's flag test, and removes ``hold_set`` and both
-tie cells. That is the "no" rows of the table, about 22 gates and one new
-flip-flop.
+tie cells. That is the "no" rows of the table.
 
-A trial ECO, made as the RTL patch ``eco/discard.patch`` and synthesized
-with the base script, counted the rule's cells in the patched netlist: about
-18 cells for the flag tests and the two controls, 4 for the new CONTROL bit,
-1 for its copy beside the read engine and 1 on the read-back, so about 24
-cells and two flip-flops. That count was taken on the base before its
-controls were registered, when the copy beside the read engine was still new
-logic. The tie outputs of that base netlist drove their loads, so the
-two-at-a-time paths survived synthesis. Note that the patched RTL
-synthesized afresh changes thousands of cells across the top, so the ECO must
-be made as an edit of the frozen netlist, not by a new synthesis.
+The ECO is made as an edit of the routed base top (``eco/discard.tcl``), not
+by a new synthesis, because the patched RTL synthesized afresh changes
+thousands of cells across the top. The edit adds 65 gates and one
+flip-flop: the CONTROL bit with its write decode and read-back beside the
+register block, the port decode beside the queue's output stage, a flag
+test beside each head record's registers, and the decision gates in the
+spare area. Repair on the routed wires adds 12 buffers, and the frozen
+check counts 78 cells added, 8 removed and 3 moved, against the limit of 300
+added or moved. ``eco/README.rst`` gives the steps and figures.
 
 
 Verification plan
