@@ -16,14 +16,15 @@ RAM_128_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 RAM_128_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 RAM_64_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 RAM_64_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-cell_libs = $(foreach vt,L R,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+cell_libs = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 CORNER_LIBS_slow := $(call cell_libs,SS)
 CORNER_LIBS_typical := $(call cell_libs,TT)
 CORNER_LIBS_fast := $(call cell_libs,FF)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: synth-lane outline-lane place-lane abstract-lane synth-top place-top report-placed pictures clean-lane clean-top \
   cts-lane route-lane final-lane views-lane cts-top route-top final-top layout
@@ -31,7 +32,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Lane synthesis
 synth-lane: $(LANE)/synth/cib_lane.v
 
-$(LANE)/synth/cib_lane.v: $(RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
+$(LANE)/synth/cib_lane.v: $(RTL) $(LANE_SDC) $(PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,cib_lane,$(LANE)/synth,$(abspath $(LANE_SDC)),$(RAM_128_LIB),$(RAM_128_LEF),)
 
 # Lane outline for the target utilization, from the synthesized area
@@ -46,7 +47,7 @@ place-lane: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
 	$(call layout_flow,$(LANE),flow/cib_lane/config.mk,place)
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/2_floorplan.def $(LANE_RESULTS)/3_place.def $(LANE)/placed.png
 
-$(LANE)/constraints.sdc: $(LANE_SDC)
+$(LANE)/constraints.sdc: $(LANE_SDC) $(PERIOD_FILE)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -74,7 +75,7 @@ abstract_variables = ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SDC=$(LANE
 # Top synthesis, with the lane as a black box timed by its routed view
 synth-top: $(TOP)/synth/cib.v
 
-$(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
+$(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
 	$(call synthesize,cib,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
 	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane)
 
@@ -83,7 +84,7 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc abstract-lane
 	$(call layout_flow,$(TOP),flow/cib/config.mk,place)
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def $(TOP)/placed.png
 
-$(TOP)/constraints.sdc: $(TOP_SDC)
+$(TOP)/constraints.sdc: $(TOP_SDC) $(PERIOD_FILE)
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -17,11 +17,15 @@ if {$mode ni {func shift}} {
   error "cib.sdc: unknown mode $mode"
 }
 
+# Speed grade: the core clock's period in ps as clk_period. The file lies in constraints/ under the project's root,
+# which is the working folder of sign-off; the build names it in CIB_PERIOD_FILE.
+source [sdc_setting CIB_PERIOD_FILE constraints/period.tcl]
+
 # Clocks
 # lite_clk is divided from clk outside the block with its rising edges on those of clk. Both waveforms
 # start at 0, so the timer relates the two clocks and times every crossing between them as synchronous.
-create_clock -name clk -period [dict get {func 1000 shift 10000} $mode] [get_ports clk]
-create_clock -name lite_clk -period [dict get {func 2000 shift 10000} $mode] [get_ports lite_clk]
+create_clock -name clk -period [dict get [list func $clk_period shift 10000] $mode] [get_ports clk]
+create_clock -name lite_clk -period [dict get [list func [expr {2 * $clk_period}] shift 10000] $mode] [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -77,7 +81,7 @@ if {$loop_reserve > 0} {
   # Close the paths that the discard and hold registers launch earlier still: the ECO puts the port decode
   # and flag tests between the queue's output stage and the loop in their place, about 250 ps later.
   set discard_launch [get_cells -filter "is_sequential == 1" {u_read_engine.discard_set* u_read_engine.hold_set*}]
-  set_max_delay [expr {1000 - 30 - [sdc_setting DISCARD_RESERVE 250]}] -from $discard_launch
+  set_max_delay [expr {$clk_period - 30 - [sdc_setting DISCARD_RESERVE 250]}] -from $discard_launch
 }
 
 # Port groups
@@ -159,7 +163,7 @@ if {$mode eq "func" && [llength $chain_outputs]} {
 # the synchronizer, not the timer, settles the edge on which a change is taken.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock lite_clk [get_ports lite_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports lite_rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports lite_rst_n]
 set_false_path -hold -from [get_ports lite_rst_n]

@@ -22,8 +22,12 @@ if {$mode ni {func shift}} {
 # so that the view keeps the chain arcs that the top times in shift mode.
 set timing_model [sdc_setting TIMING_MODEL 0]
 
+# Speed grade: the core clock's period in ps as clk_period. The file lies in constraints/ under the project's root,
+# which is the working folder of sign-off; the build names it in CIB_PERIOD_FILE.
+source [sdc_setting CIB_PERIOD_FILE constraints/period.tcl]
+
 # Clock
-create_clock -name clk -period [dict get {func 1000 shift 10000} $mode] [get_ports clk]
+create_clock -name clk -period [dict get [list func $clk_period shift 10000] $mode] [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

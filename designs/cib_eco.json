@@ -32,13 +32,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "lite_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.818,
+      "target_ns": 1.818
     }
   ],
   "reset": {

@@ -22,7 +22,7 @@ $(ECO_SOURCE)/patched: eco/discard.patch $(RTL) $(wildcard tb/*.sv models/*.sv)
 synth-eco: $(ECO)/synth/cib.v
 
 $(ECO)/synth/cib.v: RTL = $(ECO_RTL)
-$(ECO)/synth/cib.v: $(ECO_SOURCE)/patched $(TOP_SDC) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
+$(ECO)/synth/cib.v: $(ECO_SOURCE)/patched $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
 	$(call synthesize,cib,$(ECO)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
 	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane)
 
@@ -51,7 +51,7 @@ final-eco: $(ECO)/final/cib.def $(ECO)/final/cib.gds $(ECO)/final.png $(ECO)/syn
 
 # Decision loop of each revision at the slow corner. The base must keep 100 ps for the ECO.
 define loop_report
-$(1)/report_loop.txt: $(2)/6_final.odb $(TOP_SDC) flow/scripts/report_loop.tcl
+$(1)/report_loop.txt: $(2)/6_final.odb $(TOP_SDC) $(PERIOD_FILE) flow/scripts/report_loop.tcl
 	$$(call layout_script,flow/scripts/report_loop.tcl,$$@,REPORT_DB=$(2)/6_final.odb REPORT_SDC=$(TOP_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$$(call top_libs,slow)" LOOP_MARGIN=$(3))
 endef

@@ -26,6 +26,16 @@ max = 300
 figure = "die_area_um2"
 max = 62000
 
+# Release 1.2 speed grade: clk at 0.909 ns (1.1 GHz). The figure period_ns is the first clock's, clk's.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+# lite_clk, clk divided by two
+[[goal]]
+figure = "period_lite_clk_ns"
+max = 1.818
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cib.sdc"]

@@ -7,6 +7,11 @@ synth = "build/cib_lane/synth/cib_lane.v"
 def = "build/cib_lane/final/cib_lane.def"
 gds = "build/cib_lane/final/cib_lane.gds"
 
+# Release 1.2 speed grade: clk at 0.909 ns (1.1 GHz). The figure period_ns is the first clock's, clk's.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cib_lane.sdc"]

@@ -47,7 +47,7 @@ $(CI_LANE)/synth/cib_lane.v: $(LANE)/synth/cib_lane.v
 	mkdir -p $(@D)
 	cp -p $< $@
 
-$(CI_LANE)/constraints.sdc: $(LANE_SDC)
+$(CI_LANE)/constraints.sdc: $(LANE_SDC) $(PERIOD_FILE)
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -5,6 +5,10 @@ LAYOUT_TOOL := /usr/local/bin/laypnr
 PICTURE_TOOL := openroad
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+
+# The speed grade's clock period, which both levels' constraints source (constraints/period.tcl)
+PERIOD_FILE := constraints/period.tcl
+export CIB_PERIOD_FILE := $(abspath $(PERIOD_FILE))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Synthesis settings

@@ -180,7 +180,8 @@ if {[info exists ::env(LITE_CLOCK)]} {
 }
 
 # Delay each lane clock pin until the lane's registers, which its own tree clocks
-# one insertion delay behind the pin, are clocked with the top registers
+# one insertion delay behind the pin, are clocked with the top registers, within half
+# a delay step. No lag is added here: LITE_CLOCK_LAG is for lite_clk alone.
 if {[info exists ::env(BLOCK_LATENCY_FILE)]} {
   set file [open $::env(BLOCK_LATENCY_FILE)]
   set block_latency [string trim [read $file]]
@@ -200,7 +201,7 @@ if {[info exists ::env(BLOCK_LATENCY_FILE)]} {
       set gap [expr {$top_mean - $arrival - $block_latency}]
       utl::info FLW 956 [format "Lane %s: clock pin at %.1f ps, its registers at %.1f ps, top registers at %.1f ps, %d delay buffers." \
         [$inst getName] $arrival [expr {$arrival + $block_latency}] $top_mean $added]
-      if {$gap < $::env(CLOCK_DELAY_STEP) / 2.0 - $lag} {
+      if {$gap < $::env(CLOCK_DELAY_STEP) / 2.0} {
         break
       }
       insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_DELAY_CELL) -location $location -buffer_name lane_clock_delay
