@@ -145,7 +145,7 @@ CELL_COUNT_REPORT ?= build/cell_count.txt
 CELL_COUNT_LANE ?= $(LANE)/final/cib_lane.def
 CELL_COUNT_TOP ?= $(TOP)/final/cib.def
 CELL_COUNT_ECO ?= $(ECO)/final/cib.def
-CELL_COUNT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(RAM_128_LEF) $(RAM_64_LEF)
+CELL_COUNT_LEFS := $(CELL_LEFS) $(RAM_128_LEF) $(RAM_64_LEF)
 cell_count = python3 $(CHECKS)/cell_count.py --lef $(1) --partition $(2) $(3)
 
 cell-count: $(CHECKS)/cell_count.py

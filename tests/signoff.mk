@@ -133,7 +133,7 @@ loop-margin:
 OWN_CASES := $(OWN_HOME)/cases
 CASE_FLAT_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-CASE_TARGET_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+CASE_TARGET_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
 flat_case = $(call layout_script,$(CHECKS)/flat_timing.tcl,$(CASE_LOGS)/$(1).tool.log,FLAT_TOP=flat_top \
   FLAT_INSTANCES="u_lane0 u_lane1" FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(CASE_FLAT_LIBS)" \

@@ -16,9 +16,22 @@ export MACRO_GATE_CLOCK = clk
 export MACRO_TAP_CELL = BUFx12f_ASAP7_75t_R
 export LITE_CLOCK = lite_clk
 export LITE_NEIGHBOURS = u_control.*
-export LITE_CLOCK_LAG = 45
+# lite_clk's registers are clocked up to LITE_CLOCK_LAG after the register block's clk registers at SS,
+# so that at FF, where the delay cells shrink more than the clk tree's wires, they are not early and hold
+# repair leaves the register block's request paths alone. At 0.909 ns the lite_clk to clk reads have one
+# clk period: 45 ps of lag left the read data mux 69 ps short at global route, with 102 ps of hold to
+# spare on the same paths at FF (run record 011), so the lag is 15 ps.
+export LITE_CLOCK_LAG = 15
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
-export CLOCK_DELAY_STEP = 15
+# The delay of one CLOCK_DELAY_CELL with its wire at SS (31 to 34 ps in the tree reports), so that each
+# delayed pin ends within half a step of its aim
+export CLOCK_DELAY_STEP = 31
 export CLOCK_DELAY_LIMIT = 16
 export BLOCK_MASTER = cib_lane
 export BLOCK_LATENCY_FILE = $(LANE_VIEWS)/latency_slow.txt
+
+# Repair prices. The discard reserve's paths (constraints/cib.sdc) stay behind the other ends at
+# 0.909 ns, and the repair, which goes by the worst end, then left over 1,000 others that were within
+# reach (RSZ-9945), with room to spare in the core (RSZ-9933: 171% of the cell area free).
+export REPAIR_CLOSE_REACHABLE = 1
+export REPAIR_AREA_PER_PERIOD = 10

@@ -46,6 +46,16 @@ if {[llength $::loop_patterns] && [dict size $loop_names] == 0} {
 
 # The class of a path from its start and end instance or port names
 proc path_class {start end loop_names} {
+  # A level without a loop is the lane: its ports or its own paths
+  if {[dict size $loop_names] == 0} {
+    if {![string match */* $start] && [get_ports -quiet $start] ne ""} {
+      return "lane ports"
+    }
+    if {[get_ports -quiet $end] ne ""} {
+      return "lane ports"
+    }
+    return "lane's own paths"
+  }
   set start_loop [dict exists $loop_names $start]
   set end_loop [dict exists $loop_names $end]
   if {$start_loop && $end_loop} {
@@ -94,6 +104,7 @@ foreach line [split $text \n] {
     set in_data 0
     set cell_delay 0.0
     set wire_delay 0.0
+    set stages [dict create L 0 R 0 SL 0 other 0]
     continue
   }
   if {[regexp {^Endpoint: (\S+)} $line -> name]} {
@@ -115,6 +126,11 @@ foreach line [split $text \n] {
     set instance [regsub {/[^/]+$} $pin {}]
     if {$instance eq $previous} {
       set cell_delay [expr {$cell_delay + $delay}]
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} $cell -> vt]} {
+        dict incr stages $vt
+      } else {
+        dict incr stages other
+      }
     } else {
       set wire_delay [expr {$wire_delay + $delay}]
     }
@@ -146,6 +162,7 @@ foreach line [split $text \n] {
       dict set entry end $end
       dict set entry worst_cell $cell_delay
       dict set entry worst_wire $wire_delay
+      dict set entry worst_stages $stages
     }
     dict set entry cell [expr {[dict get $entry cell] + $cell_delay}]
     dict set entry wire [expr {[dict get $entry wire] + $wire_delay}]
@@ -165,10 +182,12 @@ dict for {class entry} $classes {
   set cell [dict get $entry cell]
   set wire [dict get $entry wire]
   set share [expr {$cell + $wire > 0 ? 100.0 * $cell / ($cell + $wire) : 0}]
-  puts [format "%-40s %7d %7d %9.1f %9.1f %9.1f %7.1f  %s -> %s (cells %.1f, wires %.1f)" $class \
-    [dict get $entry under0] [dict get $entry underlimit] [dict get $entry worst] \
+  set stages [dict get $entry worst_stages]
+  puts [format "%-40s %7d %7d %9.1f %9.1f %9.1f %7.1f  %s -> %s (cells %.1f, wires %.1f; stages LVT %d, RVT %d, SLVT %d, other %d)" \
+    $class [dict get $entry under0] [dict get $entry underlimit] [dict get $entry worst] \
     [expr {$cell / [dict get $entry underlimit]}] [expr {$wire / [dict get $entry underlimit]}] $share \
-    [dict get $entry start] [dict get $entry end] [dict get $entry worst_cell] [dict get $entry worst_wire]]
+    [dict get $entry start] [dict get $entry end] [dict get $entry worst_cell] [dict get $entry worst_wire] \
+    [dict get $stages L] [dict get $stages R] [dict get $stages SL] [dict get $stages other]]
 }
 puts "(cell ps and wire ps: mean over the class's worst paths to each endpoint)"
 report_worst_slack -max -digits 1

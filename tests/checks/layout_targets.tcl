@@ -28,6 +28,7 @@ puts "Layout targets of $level from $db_file"
 set physical {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 set cells 0
 set slvt 0
+set lvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in $physical || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
@@ -36,6 +37,8 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
+  } elseif {[string match *_ASAP7_75t_L [$master getName]]} {
+    incr lvt
   }
 }
 if {$cells == 0} {
@@ -44,6 +47,8 @@ if {$cells == 0} {
   set share [expr {100.0 * $slvt / $cells}]
   set limit [expr {100.0 * $::env(TARGET_SLVT_SHARE)}]
   puts [format "SLVT: %d of %d cells, %.1f%% (at most %.1f%%)" $slvt $cells $share $limit]
+  puts [format "LVT: %d of %d cells, %.1f%%; RVT and others: %d" $lvt $cells [expr {100.0 * $lvt / $cells}] \
+    [expr {$cells - $lvt - $slvt}]]
   if {$share > $limit} {
     fault [format "SLVT share %.1f%% is over %.1f%%" $share $limit]
   }
