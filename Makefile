@@ -127,7 +127,7 @@ $(1)/4_cts.odb: $(1)/3_place.odb flow/$(3)/cts.mk $(CTS_SCRIPTS) $(4)
 $(1)/5_1_grt.odb: $(1)/4_cts.odb flow/$(3)/route.mk
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-grt)
 
-$(1)/5_route.odb: $(1)/5_1_grt.odb tools/routed_repair.tcl flow/scripts/scan_port_buffers.tcl
+$(1)/5_route.odb: $(1)/5_1_grt.odb tools/routed_repair.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/vt_swap.tcl
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
@@ -185,6 +185,20 @@ top_libs = $(CORNER_LIBS_$(1)) $(RAM_64_LIB) $(LANE_VIEWS)/cib_lane_$(1).lib
 $(foreach stage,cts grt route final,\
   $(eval $(call stage_report,$(LANE),$(LANE_RESULTS),cib_lane,$(stage),lane_libs)) \
   $(eval $(call stage_report,$(TOP),$(TOP_RESULTS),cib,$(stage),top_libs)))
+
+# The top's share of the paths across the lane edges against the lane budgets of constraints/cib_lane.sdc,
+# and the late endpoints of the routed top by class of path, at the slow corner
+LANE_EDGE_BUDGETS := ingress in rx_* 500 config in cfg_* 600 reset in rst 600 read_request in rd_* 600 \
+  credits in rec_credit* 600 free in free_ptr* 600 release in release_count* 600 order out ord_start 600 \
+  events out ev_* 600 records out rec_* 600 read_data out rd_* 600
+
+$(TOP)/report_lane_edges.txt: $(TOP_RESULTS)/6_final.odb $(TOP)/constraints.sdc flow/scripts/report_lane_edges.tcl
+	$(call layout_script,flow/scripts/report_lane_edges.tcl,$@,REPORT_DB=$< REPORT_SDC=$(TOP)/constraints.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(call top_libs,slow)" LANE_BUDGETS="$(LANE_EDGE_BUDGETS)")
+
+$(TOP)/report_classes.txt: $(TOP_RESULTS)/6_final.odb $(TOP)/constraints.sdc flow/scripts/report_classes.tcl
+	$(call layout_script,flow/scripts/report_classes.tcl,$@,REPORT_DB=$< REPORT_SDC=$(TOP)/constraints.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(call top_libs,slow)" REPORT_PARASITICS=extract)
 
 # Stage DEF and pictures
 %.def: %.odb flow/scripts/write_def.tcl

@@ -30,7 +30,7 @@ $(ECO)/synth/cib.v: $(ECO_SOURCE)/patched $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS
 # pins and outline stay. The flow's finishing stage then fills it and writes its GDS.
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   MIN_CLK_ROUTING_LAYER=M4 DETAILED_ROUTE_END_ITERATION=40 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 \
-  FILL_CELLS="$(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  FILL_CELLS="$(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
   DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))"
 
 eco: $(ECO_RESULTS)/5_route.odb

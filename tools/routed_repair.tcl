@@ -11,6 +11,14 @@ if {[info exists ::env(ROUTED_EDITS_TCL)]} {
   }
 }
 
+# Move the cells of the paths that are still late to faster threshold voltages, where the level
+# asks for it. No wire changes.
+if {[info exists ::env(VT_SWAP_TCL)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  source $::env(VT_SWAP_TCL)
+  vt_swap $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_ROUNDS) $::env(VT_SLVT_SHARE) $::env(VT_SWAP_PATHS)
+}
+
 # Repair setup, hold and limits on extracted wires, route the changes and extract
 # again. Rounds that lose are undone by the router itself.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \

@@ -11,11 +11,9 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # Threshold voltages: LVT first, for the flops and the clock tree, and RVT, as synthesis maps them.
 # SLVT is for timing repair alone, which swaps the cells of late paths to it (the paths of the decision
 # loop, the order queue, the register block and the egress stages are over 90% cell delay at 0.909 ns,
-# run record 011); sign-off bounds its share at 25% of the cells.
+# run record 011); the layout target check (tests/checks/layout_targets.tcl) bounds its share at 25% of the cells.
+# The platform adds SLVT fill and decap cells, which the gaps beside SLVT cells need (DPL-0050).
 export ASAP7_USE_VT = LVT RVT SLVT
-# Fill and decap cells in LVT and RVT only, as before SLVT was added
-override export FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
-  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_VIEWS)/cib_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(LANE_VIEWS)/cib_lane_slow.lib

@@ -1,0 +1,109 @@
+# Threshold voltage swaps on a routed design
+#
+# The late paths of the top are over 90% cell delay (run record 011). Timing repair goes by the worst
+# end, and leaves ends that are within reach when a worse one stays behind. This stage takes every
+# endpoint whose setup slack is under VT_SWAP_MARGIN ps and moves each cell on its worst path one step
+# faster in threshold voltage, RVT to LVT and LVT to SLVT. The kit's flavors of a cell share their
+# footprint and pins, so no wire changes. Rounds repeat until no endpoint is under the margin, a round
+# swaps nothing, or VT_SWAP_ROUNDS have run. SLVT stays under VT_SLVT_SHARE of the standard cells.
+# Hold is left to the repair that follows.
+#
+#   VT_SWAP_MARGIN   ps of setup slack to reach
+#   VT_SWAP_ROUNDS   most rounds
+#   VT_SLVT_SHARE    largest share of SLVT cells, 0 to 1
+#   VT_SWAP_PATHS    most endpoints a round
+
+proc vt_flavor {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+proc vt_standard_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+proc vt_counts {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {![vt_standard_cell $inst]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+proc vt_swap {margin rounds slvt_share most} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  lassign [vt_counts $block] cells slvt
+  set slvt_limit [expr {int($slvt_share * $cells)}]
+  set swapped [dict create R 0 L 0]
+  set worst_before [sta::worst_slack_cmd max]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $most \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set seen [dict create]
+    set changed 0
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set sta_inst [$pin instance]
+        if {$sta_inst eq "" || $sta_inst eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $sta_inst]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![vt_standard_cell $inst] || [$inst isDoNotTouch]} {
+          continue
+        }
+        set flavor [vt_flavor [[$inst getMaster] getName]]
+        if {$flavor eq ""} {
+          continue
+        }
+        lassign $flavor stem from
+        set to [dict get {R L L SL SL {}} $from]
+        if {$to eq ""} {
+          continue
+        }
+        if {$to eq "SL" && $slvt >= $slvt_limit} {
+          continue
+        }
+        set twin [$db findMaster "$stem$to"]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        dict incr swapped $from
+        incr changed
+        if {$to eq "SL"} {
+          incr slvt
+        }
+      }
+    }
+    utl::info FLW 961 [format "Threshold swap round %d: %d endpoints under %s ps, %d cells swapped, worst slack %.1f ps." \
+      $round [llength $paths] $margin $changed [expr {[sta::worst_slack_cmd max] / 1e-12}]]
+    if {$changed == 0} {
+      break
+    }
+  }
+  utl::info FLW 962 [format "Threshold swaps: %d RVT to LVT, %d LVT to SLVT; SLVT %d of %d cells (at most %d); worst slack %.1f ps, before %.1f ps." \
+    [dict get $swapped R] [dict get $swapped L] $slvt $cells $slvt_limit \
+    [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {$worst_before / 1e-12}]]
+}
