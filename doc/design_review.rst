@@ -10,7 +10,7 @@ fix now in it and the run that covers it. DR-1 to DR-13 come from the first
 review and DR-14 to DR-17 from a second review of the revised plan. DR-18 to
 DR-23 come from a read of the implementation after the base revision's first
 sign-off, and changed the constraints, the flow and the RTL of the read
-engine.
+engine. DR-27 comes from a read of release 1.1's flow and specification.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -265,3 +265,22 @@ margin was wrong, or a rare sequence misbehaves.
        decap, macros).
      - ``make cell-count``, cases ``cell_count_buffer`` and
        ``cell_count_missing`` in ``make check-cases``
+   * - DR-27
+     - minor
+     - In ``flow/scripts/cts_finish.tcl`` the loop that delays each lane
+       clock pin stopped on ``gap < CLOCK_DELAY_STEP / 2 - lag``, with the
+       lag of ``LITE_CLOCK_LAG``, which was meant for ``lite_clk`` alone.
+       Release 1.1's clock tree stage put the lanes' registers 40.8 to
+       68.6 ps after the top's registers at SS (FLW-0956: 504.4 to 532.2 ps
+       against 463.6 ps), while the specification said that both see the
+       same arrival.
+       The lane-to-top paths, the worst lane edge class at 0.909 ns, paid
+       the lag. ``CLOCK_DELAY_STEP`` was also 15 ps where one delay buffer
+       takes 31 ps, so each delayed pin could end a whole buffer past its aim.
+     - The lane clock pins take no lag: each lane's registers are clocked
+       with the top's within half a delay step. ``LITE_CLOCK_LAG`` (15 ps,
+       with its reason in ``flow/cib/cts.mk``) acts on ``lite_clk`` alone,
+       and ``CLOCK_DELAY_STEP`` is the buffer's 31 ps. The Clocking section
+       of the specification gives the arrivals of the release 1.2 layout.
+     - Lines FLW-0955 and FLW-0956 of the top's clock tree log; flat timing
+       across the hierarchy in ``make signoff``; run record 011

@@ -3,7 +3,7 @@ Dordogne-CIB
 ============
 
 Dordogne-CIB is the four-port packet capture ingress buffer of a 4x100GbE
-network monitoring adapter, built in ASAP7 at 1.0 GHz. Its documents are
+network monitoring adapter, built in ASAP7 at 1.1 GHz. Its documents are
 these:
 
 * `Specification <specification.rst>`_, how the block is built and verified,

@@ -20,10 +20,15 @@ Clocks
 ==============  ==========  ===============================================
 Clock           Period      Notes
 ==============  ==========  ===============================================
-``clk``         1.0 ns      core clock
-``lite_clk``    2.0 ns      ``clk`` divided by two, rising edges aligned
+``clk``         0.909 ns    core clock, 1.1 GHz speed grade (release 1.2)
+``lite_clk``    1.818 ns    ``clk`` divided by two, rising edges aligned
 both, shift     10 ns       scan shift at 100 MHz
 ==============  ==========  ===============================================
+
+Release 1.2 is timed at 0.909 ns. It also meets the 1.0 GHz grade of
+releases 1.0 and 1.1 (``clk`` 1.0 ns, ``lite_clk`` 2.0 ns): the port
+budgets are absolute times that do not change with the period, a longer
+period only adds setup slack, and hold does not depend on the period.
 
 Derive ``lite_clk`` from the ``clk`` source by a divider outside the block.
 The paths between the two domains are synchronous and are timed in one

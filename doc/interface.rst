@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 ns
+     - core clock, 0.909 ns (1.1 GHz; 1.0 ns also met)
    * - ``rst_n``
      - in
      - 1
@@ -40,7 +40,7 @@ Ports
      - in
      - 1
      -
-     - AXI4-Lite clock, 2.0 ns
+     - AXI4-Lite clock, twice the ``clk`` period (1.818 ns)
    * - ``lite_rst_n``
      - in
      - 1

@@ -6,7 +6,8 @@ Dordogne-CIB is the packet capture ingress buffer of a 4x100GbE network
 monitoring adapter. It takes four 100GbE capture streams from the MAC and
 time-stamper, stores each packet with its capture record, and hands whole
 packets to one DMA engine in the order in which they started. It is built in
-ASAP7 at 1.0 GHz and holds about 104,000 cells and 56 SRAM macros.
+ASAP7 at 1.1 GHz (0.909 ns; releases 1.0 and 1.1 at 1.0 GHz) and holds about
+104,000 cells and 56 SRAM macros.
 
 Two revisions are delivered. The base revision delivers every packet. The ECO
 revision adds a discard rule in the read engine that releases flagged packets
@@ -282,7 +283,7 @@ the macro write.
 Clocking
 ========
 
-``clk`` (1.0 ns) is the core clock. ``lite_clk`` (2.0 ns) clocks the AXI4-Lite
+``clk`` (0.909 ns) is the core clock. ``lite_clk`` (1.818 ns) clocks the AXI4-Lite
 slave. It is divided from ``clk`` outside the block with rising edges aligned,
 so the paths between the two domains are synchronous and are timed in one
 ``clk`` period. The SDC declares the two clocks as related.

@@ -112,37 +112,38 @@ foreach line [split [read $chain_file] \n] {
 }
 close $chain_file
 
-# Feed the scan input of the flop that follows a flop in its chain from a net. Repair may have put buffers
-# on the old scan path that also drive logic; one left with no load is removed.
+# Feed the scan input of the flop that follows a flop in its chain from a net. The old scan path into it keeps
+# its buffers, which hold repair put there for the skew between the two flops' clocks: its first buffer that
+# the flop's output drives alone, or the scan input itself, moves to the net.
 proc feed_next_scan_input {flop net} {
   set name [$flop getName]
   if {![dict exists $::chain_next $name]} {
     utl::error ECO 12 "$name is the last flop of its chain or in none."
   }
   set next [$::block findInst [dict get $::chain_next $name]]
-  set scan_input [$next findITerm SI]
-  set old [$scan_input getNet]
-  join_net $scan_input $net
-  while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-    set driver [lindex [$old getITerms] 0]
-    set inst [$driver getInst]
-    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+  set head [$next findITerm SI]
+  while {1} {
+    set path_net [$head getNet]
+    if {$path_net eq "NULL" || [llength [$path_net getITerms]] != 2} {
       break
     }
-    set input [$inst findITerm A]
-    set upstream [$input getNet]
-    join_net $input [odb::dbNet_create $::block "[$inst getName]_removed"]
-    lappend ::scan_buffers_removed [$inst getName]
-    set dead [list [$input getNet] $old]
-    odb::dbInst_destroy $inst
-    foreach dead_net $dead {
-      dict unset ::rerouted [$dead_net getName]
-      odb::dbNet_destroy $dead_net
+    set driver ""
+    foreach iterm [$path_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-    set old $upstream
+    if {$driver eq "" || [$driver getInst] eq $flop || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set head [[$driver getInst] findITerm A]
   }
+  if {[$head getInst] ne $next} {
+    lappend ::scan_buffers_kept [[$head getInst] getName]
+  }
+  join_net $head $net
 }
-set scan_buffers_removed {}
+set scan_buffers_kept {}
 
 # Put a new gate in front of an existing net: its old driver moves to a new net, which the gate reads.
 # The net keeps its loads and wires, so only the short stretch at the driver is routed again.
@@ -173,6 +174,10 @@ foreach lib $::env(ECO_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# The base stores its own repair prices in the design (flow/cib/cts.mk). The ECO counts every added cell
+# against its 300, so its repair goes back to the default price of area and works by the worst end.
+set_opt_config -area_per_period 1.2 -close_reachable 0
 
 # Open a session of edits that the router follows, on the routed layers
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -373,7 +378,7 @@ foreach inst [lsort -unique $remove] {
     }
   }
 }
-puts "Removed [llength $removed] cells: $removed, and scan path buffers left without load: $scan_buffers_removed"
+puts "Removed [llength $removed] cells: $removed. Scan paths that keep their buffers, from: $scan_buffers_kept"
 
 # Put the new flop into the read data register's scan chain, right after it
 set read_output [pin_net $read_back QN]
@@ -630,8 +635,13 @@ set drc_report $::env(ECO_DRC_REPORT)
 set violations [eco_route_finish $drc_report]
 puts "Routing violations left: $violations"
 
-# Mend the setup and hold misses that the new logic leaves, by sizing and buffering on the routed wires
+# Move the cells of the paths that the new logic made late to faster threshold voltages first, which
+# adds and moves no cell, then mend what is left by sizing and buffering on the routed wires
 if {$violations == 0} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  source $::env(ECO_VT_SWAP_TCL)
+  vt_swap $::env(ECO_SETUP_MARGIN) 8 $::env(ECO_SLVT_SHARE) 5000 $::env(ECO_HOLD_GUARD)
+
   set violations [eco_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
 if {$violations > 0} {

@@ -16,7 +16,8 @@ if {[info exists ::env(ROUTED_EDITS_TCL)]} {
 if {[info exists ::env(VT_SWAP_TCL)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   source $::env(VT_SWAP_TCL)
-  vt_swap $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_ROUNDS) $::env(VT_SLVT_SHARE) $::env(VT_SWAP_PATHS)
+  vt_swap $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_ROUNDS) $::env(VT_SLVT_SHARE) $::env(VT_SWAP_PATHS) \
+    $::env(VT_HOLD_GUARD)
 }
 
 # Repair setup, hold and limits on extracted wires, route the changes and extract

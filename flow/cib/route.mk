@@ -15,6 +15,7 @@ export VT_SWAP_MARGIN = $(ROUTED_SETUP_MARGIN)
 export VT_SWAP_ROUNDS = 8
 export VT_SLVT_SHARE = 0.20
 export VT_SWAP_PATHS = 5000
+export VT_HOLD_GUARD = 20
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl

@@ -6,12 +6,14 @@
 # faster in threshold voltage, RVT to LVT and LVT to SLVT. The kit's flavors of a cell share their
 # footprint and pins, so no wire changes. Rounds repeat until no endpoint is under the margin, a round
 # swaps nothing, or VT_SWAP_ROUNDS have run. SLVT stays under VT_SLVT_SHARE of the standard cells.
-# Hold is left to the repair that follows.
+# A cell with a pin whose hold slack, at the corners loaded, is under VT_HOLD_GUARD ps keeps its
+# threshold voltage, since a faster cell there would only send hold repair to pad the path again.
 #
 #   VT_SWAP_MARGIN   ps of setup slack to reach
 #   VT_SWAP_ROUNDS   most rounds
 #   VT_SLVT_SHARE    largest share of SLVT cells, 0 to 1
 #   VT_SWAP_PATHS    most endpoints a round
+#   VT_HOLD_GUARD    least hold slack at a cell's pins for a swap, ps
 
 proc vt_flavor {master_name} {
   if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem flavor]} {
@@ -43,12 +45,25 @@ proc vt_counts {block} {
   return [list $cells $slvt]
 }
 
-proc vt_swap {margin rounds slvt_share most} {
+# The least hold slack at the pins of an instance, in ps
+proc vt_hold_slack {sta_inst} {
+  set least 1e9
+  foreach pin [get_pins -of_objects $sta_inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && [string is double -strict $slack] && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+proc vt_swap {margin rounds slvt_share most hold_guard} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign [vt_counts $block] cells slvt
   set slvt_limit [expr {int($slvt_share * $cells)}]
   set swapped [dict create R 0 L 0]
+  set guarded 0
   set worst_before [sta::worst_slack_cmd max]
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $most \
@@ -89,6 +104,10 @@ proc vt_swap {margin rounds slvt_share most} {
         if {$twin eq "NULL"} {
           continue
         }
+        if {[vt_hold_slack $sta_inst] < $hold_guard} {
+          incr guarded
+          continue
+        }
         $inst swapMaster $twin
         dict incr swapped $from
         incr changed
@@ -103,7 +122,7 @@ proc vt_swap {margin rounds slvt_share most} {
       break
     }
   }
-  utl::info FLW 962 [format "Threshold swaps: %d RVT to LVT, %d LVT to SLVT; SLVT %d of %d cells (at most %d); worst slack %.1f ps, before %.1f ps." \
-    [dict get $swapped R] [dict get $swapped L] $slvt $cells $slvt_limit \
+  utl::info FLW 962 [format "Threshold swaps: %d RVT to LVT, %d LVT to SLVT, %d left for hold; SLVT %d of %d cells (at most %d); worst slack %.1f ps, before %.1f ps." \
+    [dict get $swapped R] [dict get $swapped L] $guarded $slvt $cells $slvt_limit \
     [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {$worst_before / 1e-12}]]
 }
