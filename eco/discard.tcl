@@ -167,9 +167,14 @@ proc drive {inst pin net} {
   }
 }
 
-# Time the design at the slow corner in functional mode, so that routing goes by slack
+# Time the design in functional mode at the slow corner, so that routing goes by slack, and at the fast
+# corner, where hold binds, so that the threshold swaps and the hold repair see it
+define_corners slow fast
 foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

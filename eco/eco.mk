@@ -26,10 +26,14 @@ $(ECO)/synth/cib.v: $(ECO_SOURCE)/patched $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS
 	$(call synthesize,cib,$(ECO)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
 	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane)
 
+# The ECO's repair is timed at SS and FF. Its hold margin is small, since the repair pads every end that
+# meets hold by less than the margin, and each hold buffer counts against the 300 cells.
+ECO_HOLD_MARGIN := -0.001
+
 # The ECO itself: a netlist, placement and routing edit of the routed base top, whose clock tree,
 # pins and outline stay. The flow's finishing stage then fills it and writes its GDS.
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M4 DETAILED_ROUTE_END_ITERATION=40 ECO_VT_SWAP_TCL=$(abspath flow/scripts/vt_swap.tcl) ECO_SLVT_SHARE=0.20 ECO_HOLD_GUARD=20 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 \
+  MIN_CLK_ROUTING_LAYER=M4 DETAILED_ROUTE_END_ITERATION=40 ECO_VT_SWAP_TCL=$(abspath flow/scripts/vt_swap.tcl) ECO_SLVT_SHARE=0.20 ECO_HOLD_GUARD=8 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 \
   FILL_CELLS="$(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
   DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))"
 
@@ -40,7 +44,8 @@ $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP)/scan_chains.txt ec
 	mkdir -p $(@D)
 	$(call layout_script,eco/discard.tcl,$(ECO)/eco.log,$(ECO_VARIABLES) ECO_START_DB=$< ECO_DB=$@ \
 	  ECO_CHAINS_IN=$(TOP)/scan_chains.txt ECO_CHAINS_OUT=$(ECO)/scan_chains.txt ECO_FIGURES=$(ECO)/eco_figures.txt ECO_DRC_REPORT=$(ECO)/eco_drc.rpt ECO_ROUTE_TCL=$(abspath tools/eco_route.tcl) \
-	  ECO_LIBS="$(call top_libs,slow)" ECO_SDC=$(TOP_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8)
+	  ECO_LIBS="$(call top_libs,slow)" ECO_FAST_LIBS="$(call top_libs,fast)" ECO_SDC=$(TOP_SDC) \
+	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	cp $(TOP_SDC) $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/cib/finish.mk

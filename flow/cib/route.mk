@@ -8,14 +8,18 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 8
 
-# Before that repair, move the cells of each path under the setup margin to a faster threshold voltage
-# (flow/scripts/vt_swap.tcl), SLVT up to a fifth of the cells, within the 25% that the level may have
+# Before that repair, move the cells of each path under 20 ps of setup slack to a faster threshold voltage
+# (flow/scripts/vt_swap.tcl), SLVT up to a fifth of the cells, within the 25% that the level may have.
+# The 20 ps cover the spread of about 20 ps that the same flow showed from one run to the next.
 export VT_SWAP_TCL = $(FLOW_SCRIPTS)/vt_swap.tcl
-export VT_SWAP_MARGIN = $(ROUTED_SETUP_MARGIN)
+export VT_SWAP_MARGIN = 20
 export VT_SWAP_ROUNDS = 8
 export VT_SLVT_SHARE = 0.20
 export VT_SWAP_PATHS = 5000
-export VT_HOLD_GUARD = 20
+# Every cell may be swapped, hold buffers' neighbours too: the repair that follows pads hold, and the base
+# has no cell budget. A guard of 0 left three RVT cells on the tready path to the record output stage, 16.6 ps
+# short at the end of the flow (run record 011).
+export VT_HOLD_GUARD = -1000
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl
