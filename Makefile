@@ -75,9 +75,15 @@ abstract_variables = ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SDC=$(LANE
 # Top synthesis, with the lane as a black box timed by its routed view
 synth-top: $(TOP)/synth/cib.v
 
-$(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk
+# Synthesis times the decision loop with the reserve for the discard ECO that the layout flow keeps
+# (flow/cib/config.mk), so that the loop's logic is built for the time that it really has: without it,
+# at 0.909 ns, synthesis left a ripple of six FAx1 carries (330 ps) in the loop (run record 011).
+TOP_LOOP_RESERVE := $(shell sed -n 's/^export LOOP_RESERVE = //p' flow/cib/config.mk)
+
+$(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk \
+  flow/cib/config.mk
 	$(call synthesize,cib,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
-	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane)
+	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane,LOOP_RESERVE='$(TOP_LOOP_RESERVE)')
 
 # Top floorplan and placement
 place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc abstract-lane
@@ -127,14 +133,15 @@ $(1)/4_cts.odb: $(1)/3_place.odb flow/$(3)/cts.mk $(CTS_SCRIPTS) $(4)
 $(1)/5_1_grt.odb: $(1)/4_cts.odb flow/$(3)/route.mk
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-grt)
 
-$(1)/5_route.odb: $(1)/5_1_grt.odb tools/routed_repair.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/vt_swap.tcl
+$(1)/5_route.odb: $(1)/5_1_grt.odb $(6)
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-finish do-gds)
 endef
 $(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane))
-$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds))
+$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds,\
+  tools/routed_repair.tcl tools/eco_route.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/hold_trim.tcl flow/scripts/vt_swap.tcl))
 
 cts-lane: $(LANE)/report_cts.txt
 route-lane: $(LANE)/report_grt.txt $(LANE)/report_route.txt

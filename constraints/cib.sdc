@@ -66,11 +66,23 @@ set loop_patterns {
 # Keep 100 ps of the loop's setup slack for the discard ECO while the layout is built.
 # The ECO adds gates inside the loop on the frozen layout, so the flow sets LOOP_RESERVE and closes the loop registers
 # against a larger setup uncertainty. Sign-off leaves it unset and times them at the plain 30 ps.
+# Synthesis sets it too (Makefile), so that the loop's logic is built for the time that it has.
+# The registers that match a pattern are taken from all_registers, which synthesis and the layout tools both know.
+proc registers_matching {registers pattern} {
+  set found {}
+  foreach cell $registers {
+    if {[string match $pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
 set loop_reserve [sdc_setting LOOP_RESERVE 0]
 if {$loop_reserve > 0} {
+  set all_register_cells [all_registers -cells]
   set loop_clock_pins {}
   foreach pattern $loop_patterns {
-    set registers [get_cells -quiet $pattern -filter "is_sequential == 1"]
+    set registers [registers_matching $all_register_cells $pattern]
     if {[llength $registers] == 0} {
       error "cib.sdc: no decision loop register matches $pattern"
     }
@@ -80,7 +92,8 @@ if {$loop_reserve > 0} {
 
   # Close the paths that the discard and hold registers launch earlier still: the ECO puts the port decode
   # and flag tests between the queue's output stage and the loop in their place, about 250 ps later.
-  set discard_launch [get_cells -filter "is_sequential == 1" {u_read_engine.discard_set* u_read_engine.hold_set*}]
+  set discard_launch [concat [registers_matching $all_register_cells u_read_engine.discard_set*] \
+    [registers_matching $all_register_cells u_read_engine.hold_set*]]
   set_max_delay [expr {$clk_period - 30 - [sdc_setting DISCARD_RESERVE 250]}] -from $discard_launch
 }
 

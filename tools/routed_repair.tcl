@@ -5,6 +5,9 @@ if {[info exists ::env(ROUTED_EDITS_TCL)]} {
   source [file join [file dirname [info script]] eco_route.tcl]
   eco_route_open
   source $::env(ROUTED_EDITS_TCL)
+  if {[info exists ::env(ROUTED_TRIM_TCL)]} {
+    source $::env(ROUTED_TRIM_TCL)
+  }
   set markers [eco_route_finish $::env(REPORTS_DIR)/5_route_edits_drc.rpt]
   if {$markers > 0} {
     utl::error FLW 960 "Routing of the flow's edits left $markers markers."

@@ -19,7 +19,8 @@ SYNTH_CLOCK_GATE_BITS := 8
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF*
 SYNTH_SDC_DIR := /opt/signoff
 
-# Synthesize a level: top, output folder, SDC, macro Liberty, macro LEF, black boxes
+# Synthesize a level: top, output folder, SDC, macro Liberty, macro LEF, black boxes, and settings
+# that the SDC reads
 define synthesize
 mkdir -p $(2)
 SYNTH_TOP='$(1)' SYNTH_OUTPUT='$(2)' SYNTH_SDC='$(3)' SYNTH_MACRO_LIBS='$(4)' \
@@ -27,7 +28,7 @@ SYNTH_MACRO_LEFS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_RTL='$(RTL)' \
 SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(NUM_CORES)' \
 SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
 SYNTH_CLOCK_GATE_BITS='$(SYNTH_CLOCK_GATE_BITS)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
-PLATFORM_DIR='$(PLATFORM_DIR)' $(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(2)/synth.log; \
+PLATFORM_DIR='$(PLATFORM_DIR)' $(7) $(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(2)/synth.log; \
 test $${PIPESTATUS[0]} -eq 0
 endef
 

@@ -23,3 +23,10 @@ export VT_HOLD_GUARD = -1000
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl
+
+# In the same edit, take the hold buffers that are no longer needed off the paths under 20 ps of setup
+# slack, keeping 10 ps of hold slack (flow/scripts/hold_trim.tcl)
+export ROUTED_TRIM_TCL = $(FLOW_SCRIPTS)/hold_trim.tcl
+export HOLD_TRIM_MARGIN = 20
+export HOLD_TRIM_GUARD = 10
+export HOLD_TRIM_PATHS = 5000

@@ -1,0 +1,99 @@
+# Hold buffers taken off late paths on the routed top
+#
+# Hold repair at the clock tree and global route stages pads paths for the skew and wires that it sees
+# then. By the routed design some of that padding is no longer needed, and where it sits on a path that
+# is late, it costs setup: at 0.909 ns three hold buffers at a prefetched record bit took 106 ps from the
+# decision loop, with 115 ps of hold slack left behind them at FF (run record 011). This edit takes every
+# endpoint whose setup slack is under HOLD_TRIM_MARGIN ps, and removes each hold buffer on its worst path
+# whose output keeps at least HOLD_TRIM_GUARD ps of hold slack, at the corners loaded, more than the
+# buffer's own delay at SS. Its loads move to its input net. The router then follows the changed nets.
+#
+#   HOLD_TRIM_MARGIN   ps of setup slack under which a path is trimmed
+#   HOLD_TRIM_GUARD    ps of hold slack that must remain after a removal
+#   HOLD_TRIM_PATHS    most endpoints to read
+
+set ::trim_block [ord::get_db_block]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# The delay of an instance's arc from its input A to its output Y, the largest at any corner loaded, in ps
+proc trim_buffer_delay {name} {
+  set worst 0.0
+  foreach pin [list "$name/A" "$name/Y"] {
+    if {[get_pins -quiet $pin] eq ""} {
+      return ""
+    }
+  }
+  sta::redirect_string_begin
+  report_checks -through [get_pins "$name/Y"] -path_delay max -format full -digits 3
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s} $line -> delay time pin]} {
+      if {$pin eq "$name/Y" && $delay > $worst} {
+        set worst $delay
+      }
+    }
+  }
+  return $worst
+}
+
+proc trim_hold_buffers {margin guard most} {
+  set block $::trim_block
+  set removed {}
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $most \
+    -endpoint_path_count 1 -sort_by_slack]
+  set path_count [llength $paths]
+
+  # The hold buffers on the paths, in order of the paths' slack, before any is removed
+  set candidates {}
+  set seen [dict create]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "" || $sta_inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $sta_inst]
+      if {![dict exists $seen $name] && [string match hold* $name]} {
+        dict set seen $name 1
+        lappend candidates $name
+      }
+    }
+  }
+
+  # Each in turn, timed after the removals before it
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set delay [trim_buffer_delay $name]
+    if {$delay eq ""} {
+      continue
+    }
+    set hold [get_property [get_pins "$name/Y"] slack_min]
+    if {![string is double -strict $hold] || $hold - $delay < $guard} {
+      continue
+    }
+    foreach net [list $input $output] {
+      $net setDoNotTouch 0
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed [format "%s (%.1f ps, hold %.1f ps)" $name $delay $hold]
+  }
+  utl::info FLW 963 "Removed [llength $removed] of [llength $candidates] hold buffers on $path_count paths under $margin ps: [join $removed {, }]"
+}
+
+trim_hold_buffers $::env(HOLD_TRIM_MARGIN) $::env(HOLD_TRIM_GUARD) $::env(HOLD_TRIM_PATHS)
