@@ -1,6 +1,6 @@
 # Project checks run in CI
 
-.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases cell-count
+.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases cell-count period-check
 
 CHECKS := tests/checks
 CASES := tests/cases
@@ -8,7 +8,7 @@ CI_HOME := build/ci
 CI_LANE := $(CI_HOME)/cib_lane
 CI_LANE_RESULTS := $(CI_LANE)/results/asap7/cib_lane/base
 CI_LANE_PLACED := $(CI_LANE_RESULTS)/3_3_place_gp
-CI_STEPS := ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
+CI_STEPS := period-check ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
 
 # Run every step, even after a failure, and report each step's time and result
 ci:
@@ -159,6 +159,12 @@ cell-count: $(CHECKS)/cell_count.py
 	fi; \
 	$(call cell_count,$(CELL_COUNT_LEFS),$(CELL_COUNT_LANE),$$tops --output $(CELL_COUNT_REPORT))
 
+# The bench's clock periods in the design descriptions against the speed grade's period
+period_check = python3 $(CHECKS)/period_check.py --period $(PERIOD_FILE) $(1)
+
+period-check: $(CHECKS)/period_check.py $(PERIOD_FILE)
+	@$(call period_check,design.json $(wildcard designs/*.json))
+
 # Run each check on its bad input, where it must fail and print the fault named, and on a good
 # one, where it must pass: case, fault ("" on a good input), command
 CASE_LOGS := $(CI_HOME)/cases
@@ -212,6 +218,8 @@ check-cases: $(CI_EQUIVALENCE)/inputs/reference.v $(CI_EQUIVALENCE)/inputs/cib_l
 	$(call run_case,docs,,$(call docs_case,docs)) \
 	$(call run_case,docs_underline,Title underline too short,$(call docs_case,docs_underline)) \
 	$(call run_case,docs_reference,Unknown target name,$(call docs_case,docs_reference)) \
+	$(call run_case,period,,$(call period_check,design.json)) \
+	$(call run_case,period_lite,lite_clk period_ns 2 is not the 1.818 ns,$(call period_check,$(CASES)/period_lite.json)) \
 	$(call run_case,cell_count,,$(call cell_count_case,$(CASES)/cell_count_top.def)) \
 	$(call run_case,cell_count_buffer,buffer stray5 (BUFx2_ASAP7_75t_R) has a name that no rule places,\
 	  $(call cell_count_case,$(CASE_LOGS)/cell_count_buffer.def)) \
