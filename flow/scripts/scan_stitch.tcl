@@ -233,11 +233,50 @@ close $chain_file
 if {[dict size $domains] > 0} {
   utl::error FLW 946 "Scan flops on clocks without chains: [dict keys $domains]."
 }
+# Give each scan input that stays tied, on a flop that no chain takes, a tie cell of its own beside
+# its flop. A tie of the floorplan's groups of 16 could stand far from the few flops left on it: at
+# 0.909 ns one net to the synchronizers' scan inputs had 0.64 ns edges, over the 0.32 ns limit.
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set own_ties 0
+foreach net [$block getNets] {
+  if {![string match scan_tie_* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    set flop [$iterm getInst]
+    if {$iterm eq [lindex $loads 0]} {
+      set tie [$driver getInst]
+    } else {
+      set tie_net [odb::dbNet_create $block scan_tie_own_$own_ties]
+      set tie [odb::dbInst_create $block $tie_master scan_tie_cell_own_$own_ties]
+      [$tie findITerm L] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr own_ties
+    }
+    lassign [$flop getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
 foreach net [$block getNets] {
   if {[string match scan_tie_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
+utl::info FLW 964 "Scan inputs left tied: each beside its flop, $own_ties new tie cells."
 utl::info FLW 947 "Stitched $stitched flops, chain order in $::env(SCAN_CHAIN_FILE)."
 
 # Build the scan enable tree in levels: each level clusters the loads below it
