@@ -286,24 +286,38 @@ Clocking
 ``clk`` (0.909 ns) is the core clock. ``lite_clk`` (1.818 ns) clocks the AXI4-Lite
 slave. It is divided from ``clk`` outside the block with rising edges aligned,
 so the paths between the two domains are synchronous and are timed in one
-``clk`` period. The SDC declares the two clocks as related.
+``clk`` period. The SDC declares the two clocks as related. The period is one
+setting, ``clk_period`` in ``constraints/period.tcl``, which both levels'
+constraints read; ``make period-check`` holds ``design.json`` and
+``designs/*.json`` to it. Releases 1.0 and 1.1 ran at 1.0 ns; a layout that
+meets 0.909 ns meets 1.0 ns too, since the port budgets are absolute times,
+a longer period only adds setup slack and hold does not depend on it.
 
 The top tree starts at the ``clk`` pin on the north edge. It drives the top's
 registers, the clock gates of its twelve macros and the four lane clock pins.
 The lane clock pins are taken from an earlier point of the tree, about one
-lane insertion delay ahead of the top's leaves, so that lane and top
-registers see the same arrival. The lane insertion delay is measured on the
-built lane and sets the tap point. Flat timing across the hierarchy checks
-the result.
+lane insertion delay ahead of the top's leaves, and each gets delay buffers
+until the lane's registers, one lane insertion delay behind the pin, are no
+more than half a delay step (``CLOCK_DELAY_STEP``, 31 ps) ahead of the top's
+registers. No lag is added on purpose (review case DR-27). A delay buffer at
+a lane clock pin takes 47 to 49 ps, more than the step, so the lanes'
+registers end 23 to 32 ps after the top's in the clock tree stage's estimate
+(lines FLW-0956 of its log). That costs the lane-to-top paths up to 32 ps and
+gives it to the top-to-lane paths; the decision loop has no lane register and
+does not see it. Flat timing across the hierarchy checks the result.
 
 Each macro clock (``rclk`` and ``wclk``) passes a clock gate enabled by its
 read or write enable, with ``scan_en`` as its test enable. The kit's Liberty
 charges 1.345 pJ on every edge of both clocks, so an ungated macro would draw
 about 5.5 mW (DR-6). The gates join the register tree after it is built.
 
-``lite_clk`` has its own small tree. Its leaves are balanced against the
-``clk`` leaves near the register block, because the crossing paths have only
-one ``clk`` period.
+``lite_clk`` has its own small tree, delayed at its root until its registers
+are clocked ``LITE_CLOCK_LAG`` (15 ps) after the ``clk`` registers of the
+register block at SS, within half a delay step, because the crossing paths
+have only one ``clk`` period. The delay buffers shrink more than the ``clk``
+tree's wires from SS to FF, so the lag keeps ``lite_clk`` from arriving early
+at FF, where hold repair would pad the register block's request paths
+(``flow/cib/cts.mk``).
 
 The built trees give these figures at the slow corner, from the sign-off
 runs of the final layouts.
@@ -584,6 +598,17 @@ estimates. The workload run gives the activity.
 
 At most 25% of the cells of each level are SLVT, for the card's power budget.
 
+The threshold voltages follow the paths. Synthesis maps to LVT and RVT, LVT
+first, so flops and the clock tree are LVT. At 0.909 ns the top's late paths
+are over 85% cell delay (run record 011), so the top's layout flow also loads
+the kit's SLVT libraries: its timing repair swaps late cells, and after
+routing ``vt_swap.tcl`` moves every cell of each path under 20 ps of setup
+slack one step faster (RVT to LVT, LVT to SLVT), SLVT up to a fifth of the
+cells. The ECO does the same on the paths that its logic made late. The lane,
+which meets 0.909 ns with LVT and RVT, keeps them. The SLVT and LVT shares of
+each level and the leakage are in run record 011 and the README; the layout
+target check holds each level to 25% SLVT.
+
 
 Port budgets
 ============
@@ -595,9 +620,11 @@ and both ``tready`` inputs, and 1.1 ns on AXI4-Lite.
 
 Every signal that crosses a lane edge, other than the ingress, has a
 register on both sides, and the lane clock pins are taken early so that both
-registers see the same arrival. The top register, its wire and the lane
-register then share one 1.0 ns cycle, of which 0.97 ns is left after the
-30 ps setup uncertainty.
+registers see nearly the same arrival. The top register, its wire and the
+lane register then share one 0.909 ns cycle, of which 0.879 ns is left after
+the 30 ps setup uncertainty. The budgets below were set for the 1.0 ns cycle
+of releases 1.0 and 1.1 and kept for 0.909 ns, from the top's paths measured
+at the new period (below).
 
 The longest lane-edge net is about 400 um, from the records of the farthest
 lane to the read engine. At the kit's 32 ohm and 0.17 fF a micrometre,
@@ -620,6 +647,60 @@ registered outputs                                    0.6             5.0
 ``rx_*``                                              0.5             5.0
 ``scan_en``, ``scan_in``, ``scan_out``                held, cut       5.0
 ====================================================  ==============  ==============
+
+The budgets were derived again from the routed top at 0.909 ns
+(``flow/scripts/report_lane_edges.tcl``, ``make build/cib/report_lane_edges.txt``):
+for each group of lane pins, the share of the cycle that the top's side of the
+worst path takes, counted as the lane's budgets are, from the mean clock
+arrival at the registers. Figures of the release 1.2 layout, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lane pins
+     - Top's share
+     - Budget
+     - Slack at the top, lanes by their views
+   * - ``rx_*`` (ingress)
+     - 579 ps
+     - 500 ps
+     - +141.4 ps
+   * - ``cfg_*``
+     - 575 ps
+     - 600 ps
+     - +176.1 ps
+   * - ``rst``, ``rec_credit``, ``release_count``
+     - 352 to 369 ps
+     - 600 ps
+     - +395.7 ps or more
+   * - ``free_ptr``
+     - 522 ps
+     - 600 ps
+     - +214.2 ps
+   * - ``ord_start``
+     - 287 ps
+     - 600 ps
+     - +399.7 ps
+   * - ``ev_*``
+     - 537 ps
+     - 600 ps
+     - +110.9 ps
+   * - ``rec_*``
+     - 545 ps
+     - 600 ps
+     - +88.7 ps
+
+Every group but the ingress stays within its budget at 0.909 ns. The
+ingress takes 579 ps of the top: the port's 400 ps, its port buffer and the
+hold buffers that the top puts on each ``rx`` bit, because the port's least
+delay is 0 ps and the lane's ingress registers stand just inside its pins.
+The lane's own path is short, so the two sides together keep 141 ps when
+the top is timed with the lane's view. Budgets of 0.71 ns on the ingress and 0.63 ns on the east edge were
+tried on the lane: its setup then met by 21.0 ps, but its hold at FF missed
+by 6.6 ps (272.9 ps in all), so the budgets stay 0.5 and 0.6 ns, and flat
+timing of the top with its four lanes, in both modes at SS and FF, is what
+holds the ingress's sum.
 
 In ``shift`` each lane port gets the top's 4.0 ns plus 1.0 ns for the route
 from the south edge to the farthest lane. Minimum delays are 0 ns. Inputs are

@@ -268,11 +268,19 @@ by its source name and changes the netlist in this order:
    one NAND a lane for the head's flag, one AOI22 a lane for the packet
    behind it, and a NAND each in front of the existing ``discard`` and
    ``hold`` nets, which keep their loads and wires;
-#. removes ``hold_set``, its reset gate and the tie cell, closes its scan
-   chain over it, and feeds each changed scan input straight from the flop
-   before it in the chain list, removing repair buffers left without load;
-#. routes what changed, mends the markers left, and sizes and buffers where
-   the new logic cost slack.
+#. removes ``hold_set``, its reset gate and the tie cell, and closes its
+   scan chain over it. Each changed scan input keeps the scan path into it
+   with its hold buffers, and only the head of that path moves: to the net
+   that fed ``hold_set``'s scan input, and to the new flop's output for the
+   flop after the read data register;
+#. routes what changed and mends the markers left;
+#. moves the cells of the paths that the new logic made late one step
+   faster in threshold voltage (RVT to LVT, LVT to SLVT; ``vt_swap.tcl``),
+   which adds and moves no cell, on cells with at least 8 ps of hold slack,
+   with SLVT up to a fifth of the cells;
+#. sizes and buffers what is left on the routed wires, timed at SS and FF,
+   with a hold margin just under 0, so that only real hold misses get
+   buffers.
 
 The new cells in the read engine and the register block take the places of
 fill cells next to what they read; the rest of each fill cell's width is

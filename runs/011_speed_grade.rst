@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Release 1.2: the 1.1 GHz speed grade, causes and fixes
-=====================================================
+======================================================
 
 Release 1.2 runs ``clk`` at 0.909 ns (1.1 GHz) and ``lite_clk`` at
 1.818 ns, with every other target of release 1.1. This record first times
@@ -24,18 +24,18 @@ worst path by threshold voltage.
 Routed top (``6_final.odb``, extracted wires): worst setup -66.0 ps, TNS
 -2,047.7 ps, 1,026 endpoints under 100 ps.
 
-==============================  ====  ======  =========  ========  ========  ======  ==========================
-Class                           < 0   < 100   worst ps   cell ps   wire ps   cell %  worst path's stages
-==============================  ====  ======  =========  ========  ========  ======  ==========================
-register block and lite_clk       60     201      -66.0     766.1       4.7    99.4  3 LVT, 11 RVT
-order queue                        8     432      -60.1     733.5      19.2    97.5  16 LVT, 3 RVT
-crossbar, output stages, FIFO      2     193      -50.0     608.3      33.9    94.7  4 LVT, 3 RVT
-core ports (``rx``, ``m_axis``)   18      82      -14.1     156.8      18.0    89.7  4 LVT, 1 RVT
-into or out of the loop            4       9       -5.5     720.7      36.7    95.2  19 LVT
-lane ports                         0      70      +17.5     643.8      68.1    90.4  6 LVT and the lane
-decision loop                      0       7      +17.5     715.6      29.0    96.1  18 LVT
-other                              0      32      +52.9     559.5      45.4    92.5  11 LVT, 2 RVT
-==============================  ====  ======  =========  ========  ========  ======  ==========================
+===============================  ===  =====  ========  =======  =======  ======  ===================
+Class                            < 0  < 100  worst ps  cell ps  wire ps  cell %  worst path's stages
+===============================  ===  =====  ========  =======  =======  ======  ===================
+register block and lite_clk      60   201    -66.0     766.1    4.7      99.4    3 LVT, 11 RVT
+order queue                      8    432    -60.1     733.5    19.2     97.5    16 LVT, 3 RVT
+crossbar, output stages, FIFO    2    193    -50.0     608.3    33.9     94.7    4 LVT, 3 RVT
+core ports (``rx``, ``m_axis``)  18   82     -14.1     156.8    18.0     89.7    4 LVT, 1 RVT
+into or out of the loop          4    9      -5.5      720.7    36.7     95.2    19 LVT
+lane ports                       0    70     +17.5     643.8    68.1     90.4    6 LVT and the lane
+decision loop                    0    7      +17.5     715.6    29.0     96.1    18 LVT
+other                            0    32     +52.9     559.5    45.4     92.5    11 LVT, 2 RVT
+===============================  ===  =====  ========  =======  =======  ======  ===================
 
 Cell and wire delay are means over each class's endpoints. The same
 database at global route (``5_1_grt.odb``, placement estimates, before the
@@ -88,4 +88,109 @@ Fixes chosen by cause
    top-to-lane paths, which kept 129.7 ps at 0.909 ns, and their hold
    (54.3 ps) can spend it.
 3. No RTL change and no floorplan change unless the two above leave a class
-   short (see the runs below).
+   short. The runs below found two more causes, both in the flow: hold
+   buffers from early stages left on late paths, and synthesis that never
+   saw the loop's reserve and built a ripple carry into the loop. Both were
+   fixed where they arose, and no RTL or floorplan change was needed.
+
+Runs
+----
+
+Each trial below ran the flow from the stage that its change touched, at 8
+threads, in the working build. Slacks are the flow's own final reports
+(SS setup, FF hold, extracted wires) and the loop report, unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Trial
+     - Change
+     - Result and what it showed
+   * - 1
+     - 0.909 ns; SLVT open to the top's repair; the lane clock pins without
+       lag (DR-27); release 1.1's lane views
+     - Global route: worst -69.2 ps, TNS -178.2 ps, overflow 46. Only four
+       register block endpoints and one order queue endpoint under 0; the
+       loop above 100 ps. The read data mux paths ran from ``lite_clk``
+       registers clocked 65 ps after the register block's ``clk``
+       registers, with 102 ps of hold slack on the same paths at FF.
+   * - 2
+     - ``LITE_CLOCK_LAG`` 45 to 15 ps; ``CLOCK_DELAY_STEP`` 15 to 31 ps (one
+       buffer's delay); repair prices ``-close_reachable 1`` and
+       ``-area_per_period 10`` (RSZ-9945, RSZ-9933 of trial 1's repair)
+     - Routed: -8.7 ps on one read data bit, 14 RVT stages behind five hold
+       buffers at its input: the repair went by the discard reserve's
+       paths and left it. FF hold +10.4 ps.
+   * - 3
+     - Threshold swaps on the routed top (``vt_swap.tcl``, 10 ps aim);
+       the lane rebuilt at 0.909 ns; SLVT fill cells (DPL-0050)
+     - Base +17.1 ps setup, +10.6 ps hold, loop +102.1 ps; 754 RVT-to-LVT
+       and 91 LVT-to-SLVT swaps. The ECO added 1,229 cells and moved 1,117:
+       the base's repair prices, stored in the database, made the ECO's
+       repair buffer 1,148 nets.
+   * - 4
+     - ECO at the default prices, swaps before its repair
+     - ECO 328 added. Its edits removed the eight hold buffers on the
+       hold register's old scan path (hold -71.8 ps after the edits), and
+       259 hold buffers came back.
+   * - 5
+     - ECO keeps each scan path's buffers and moves only its head
+     - Hold +27.6 ps after the edits; ECO 323 added, 254 of them hold
+       buffers after the swaps.
+   * - 6
+     - Swaps guarded by 20 ps of hold slack (base and ECO)
+     - Base -0.3 ps, loop +114.0 ps; ECO 287 added and 5 moved, 217 hold
+       buffers.
+   * - 7
+     - Base guard 0; ECO guard 30 ps at SS
+     - Base -16.6 ps: three RVT cells stayed on the ``tready`` path to the
+       record output stage; loop +106.6 ps. ECO 379 added, 303 hold buffers:
+       laypnr pads every end that meets hold by less than the margin
+       (RSZ-9495), 545 of them.
+   * - 8
+     - ECO timed at SS and FF, guard 20 ps
+     - ECO 674 added, 458 moved: 2,481 swaps were barred and the repair
+       buffered 552 nets.
+   * - 9
+     - ECO guard 8 ps, hold margin 2 ps, then just under 0
+     - 291 added, 221 of them hold buffers; with the margin under 0, 72
+       added and 1 moved, ECO setup +12.5 ps and hold +2.9 ps.
+   * - 10
+     - Base swaps unguarded, aim 20 ps
+     - Base +22.6 ps, but loop +94.0 ps: three hold buffers (106 ps) at a
+       prefetched record bit, with 115 ps of hold slack behind them at FF.
+   * - 11
+     - Hold buffers off late paths on the routed top (``hold_trim.tcl``)
+     - 101 of 131 buffers removed; base -1.2 ps, loop +97.3 ps. The loop's
+       worst path was a ripple of six FAx1 carries (330 ps, the last 128
+       ps) from a prefetched record's end and start words to
+       ``final_next``.
+   * - 12
+     - ``LOOP_RESERVE`` passed to synthesis
+     - No change: gatesyn knows no ``is_sequential`` in SDC queries, so the
+       block that sets the reserve was skipped there (SDC-002).
+   * - 13
+     - The SDC takes loop registers from ``all_registers``; synthesis sees
+       the reserve
+     - Synthesis used 50 FAx1 cells where it had used 76. Base +28.7 ps,
+       hold +11.0 ps, loop +132.9 ps; only 5 hold buffers left to trim and
+       105 swaps. ECO 75 added, none moved, loop +13.2 ps. Sign-off's
+       timing checks then passed slack on both tops and failed the
+       electrical check: four scan inputs of the reset synchronizers, on
+       one tie cell of the floorplan's groups of 16, had 0.64 ns edges.
+   * - 14
+     - Each scan input left tied gets a tie cell beside its flop
+     - Base +56.3 ps setup, +9.0 ps hold, loop +133.1 ps; ECO 71 added, 1
+       moved, loop +24.7 ps. This is the release commit's flow.
+
+A lane with budgets of 0.71 ns on the ingress and 0.63 ns on the east edge
+was also built, to fit the top's share of the lane edges: setup met by
+21.0 ps and FF hold missed by 6.6 ps, so the budgets were kept (the
+specification's Port budgets section).
+
+The three kinds of fix that the release uses are the threshold-voltage plan
+(trials 1 and 3), which took the late classes above from cell delay, the
+reserve in synthesis (trial 13), which rebuilt the loop's arithmetic for the
+time that it has, and hold buffers trimmed from late paths (trial 11). The
+RTL and the floorplan are those of release 1.1.
