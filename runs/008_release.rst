@@ -65,8 +65,9 @@ The decision loop group, by the layout tool's extraction at SS, reads
 revision. The base top's global route ends with an overflow of 14 tracks
 (worst gcell edge 2 horizontal, 3 vertical), against 6 at c7a4fcb, and the
 detailed route with none. The layout pictures before and after are
-``cib_final_c7a4fcb.png`` and ``cib_final.png``, the ECO top is
-``cib_eco_final.png``, and ``spare_area_base.png`` and ``spare_area_eco.png``
+``cib_final_c7a4fcb.png`` and ``cib_final_c520490.png``, the ECO top is
+``cib_eco_final_c520490.png``, and ``spare_area_base_c520490.png`` and
+``spare_area_eco_c520490.png``
 show a 45 um window around the spare area in each revision.
 
 Own scripts and lockstep
