@@ -506,9 +506,9 @@ The die is 61,889 um², 16.4% less than the 74,046 um² of release 1.0. Three
 figures set the width of the band east of the lanes.
 
 Cell area
-  The top's own standard cells took 6,828 um² as placed in release 1.0 and
-  take 7,044 um² in release 1.1, clock tree, scan and repair buffers
-  included (``make cell-count``). The core east of the lanes is
+  The top's own standard cells took 6,828 um² as placed in release 1.0,
+  7,044 um² in release 1.1 and take 7,096 um² in release 1.2, clock tree,
+  scan and repair buffers included (``make cell-count``). The core east of the lanes is
   49.14 x 407.16 um, and with the FIFO macros taken out it leaves
   17,199 um², so the top's cells fill 41% of it, against 23% at the old
   width. At 140.40 um the regions below left too little room for the other
@@ -836,9 +836,13 @@ thousands of cells across the top. The edit adds 65 gates and one
 flip-flop: the CONTROL bit with its write decode and read-back beside the
 register block, the port decode beside the queue's output stage, a flag
 test beside each head record's registers, and the decision gates in the
-spare area. Repair on the routed wires adds 12 buffers, and the frozen
-check counts 78 cells added, 8 removed and 3 moved, against the limit of 300
-added or moved. ``eco/README.rst`` gives the steps and figures.
+spare area. On the release 1.2 base at 0.909 ns, the cells of the paths that
+the new logic made late then move to faster threshold voltages, which adds
+and moves no cell, and repair on the routed wires adds 5 buffers: the ECO
+adds 71 cells, removes 3 and moves 1, against the limit of 300 added or
+moved (release 1.1 at 1.0 ns: 124 added, 71 moved). ``eco/README.rst`` gives
+the steps and figures, and ``runs/signoff/cib_eco.txt`` the frozen check's
+counts.
 
 
 Verification plan

@@ -287,29 +287,35 @@ fill cells next to what they read; the rest of each fill cell's width is
 filled again.
 
 Figures of the edited database, from ``build/cib_eco/eco_figures.txt`` and the
-frozen check of ``signoff/cib_eco.toml``, on the base top of this commit:
+ECO's log, on the base top of release 1.2 (commit 74ca267):
 
 =============================================  ==================================
 Figure                                         ECO
 =============================================  ==================================
 gates and flops of the edit                    66 (65 gates, 1 flip-flop)
-cells added, fill cells apart                  78 (the edit and 12 repair buffers)
-cells removed                                  8 (``hold_set``, its reset gate,
-                                               the tie cell, and 5 buffers left
-                                               without load on scan paths)
-cells moved, resized                           3, 22 (repair on the routed wires)
+cells added, fill cells apart                  71 (the edit, 1 slew buffer and
+                                               4 hold buffers)
+cells removed                                  3 (``hold_set``, its reset gate,
+                                               the discard tie cell)
+cells moved                                    1
+cells resized                                  2,473, most of them threshold
+                                               swaps (1,639 RVT to LVT, 1,547
+                                               LVT to SLVT, some cells twice)
 flip-flops added, removed                      1, 1
 scan chains changed                            chain 27 (the new flop, 795),
-                                               chain 21 (``hold_set`` out, 793)
-nets of the edit                               109
+                                               chain 23 (``hold_set`` out, 793)
+nets of the edit                               110
 clock tree, pins, pin order, outline           unchanged
 routing violations                             0
 =============================================  ==================================
 
-The loop's worst slack at SS, by the layout tool's extraction, went from
-+186.6 ps on the base to +22.9 ps on the ECO revision, and the top's worst
-from +10.3 to +11.0 ps after the repair. Sign-off's own figures, with the
-frozen check's counts, are in ``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
+After the edits and their routing, the layout tool's timing of the ECO top
+read -237.3 ps setup at SS and +8.7 ps hold; the threshold swaps took setup
+to +16.0 ps and hold to -9.4 ps, and the repair ended at +13.6 ps setup and
++2.5 ps hold, at SS and FF. The loop's worst slack at SS, by the layout
+tool's extraction, is +133.1 ps on the base and +24.7 ps on the ECO
+revision. Sign-off's own figures, with the frozen check's counts, are in
+``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
 decode and flag tests in the spare area, let the queue's output stage and
 the lane 3 record registers drive wires of 45 to 60 um, and missed by
 155 ps; the tests now stand beside their registers (run record 007).

@@ -645,7 +645,7 @@ puts "Routing violations left: $violations"
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   source $::env(ECO_VT_SWAP_TCL)
-  vt_swap $::env(ECO_SETUP_MARGIN) 8 $::env(ECO_SLVT_SHARE) 5000 $::env(ECO_HOLD_GUARD)
+  vt_swap $::env(ECO_SETUP_MARGIN) 8 $::env(ECO_SLVT_SHARE) 5000 $::env(ECO_HOLD_GUARD) 1
 
   set violations [eco_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }

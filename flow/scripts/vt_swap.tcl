@@ -14,6 +14,8 @@
 #   VT_SLVT_SHARE    largest share of SLVT cells, 0 to 1
 #   VT_SWAP_PATHS    most endpoints a round
 #   VT_HOLD_GUARD    least hold slack at a cell's pins for a swap, ps
+#   keep_clock       1 leaves every cell of the clock network as it is: clock gates and the cells that
+#                    drive a clock net. The ECO sets it, since the top's clock tree is frozen there.
 
 proc vt_flavor {master_name} {
   if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem flavor]} {
@@ -57,7 +59,21 @@ proc vt_hold_slack {sta_inst} {
   return $least
 }
 
-proc vt_swap {margin rounds slvt_share most hold_guard} {
+# Whether an instance belongs to the clock network: a clock gate, or a cell that drives a clock net
+proc vt_clock_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign [vt_counts $block] cells slvt
@@ -86,6 +102,9 @@ proc vt_swap {margin rounds slvt_share most hold_guard} {
         dict set seen $name 1
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![vt_standard_cell $inst] || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {$keep_clock && [vt_clock_cell $inst]} {
           continue
         }
         set flavor [vt_flavor [[$inst getMaster] getName]]
