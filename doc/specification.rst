@@ -320,19 +320,22 @@ at FF, where hold repair would pad the register block's request paths
 (``flow/cib/cts.mk``).
 
 The built trees give these figures at the slow corner, from the sign-off
-runs of the final layouts.
+runs of the 1.1 GHz build (commit 74ca267's clean run), and the lane clock
+pins from the clock tree stage's log.
 
-==========================================================  ==============
+==========================================================  ==================
 Figure                                                      Value
-==========================================================  ==============
-lane insertion delay to its registers, no driving cell      149 ps
-lane clock skew                                             17.5 ps
-top ``clk`` arrival at its registers                        492 ps
-top ``lite_clk`` arrival at its registers                   516 ps
-lane clock pin tap, then one delay buffer where needed      340 to 392 ps
-top clock skew, port register skew                          40.8, 15.5 ps
+==========================================================  ==================
+lane insertion delay to its registers, no driving cell      150 ps
+lane clock skew                                             21.7 ps
+top ``clk`` mean arrival at its registers                   437 ps
+top ``lite_clk`` mean arrival at its registers              449 ps
+lane clock pins at the tap, then after one delay buffer     254 to 262 ps,
+                                                            302 to 311 ps
+lane registers after the top's registers (clock tree log)   23 to 32 ps
+top clock skew, port register skew                          46.3, 24.7 ps
 worst register clock slew at the typical corner             25 ps
-==========================================================  ==============
+==========================================================  ==================
 
 The macro clock gates are ICGx4 in the layout, upsized from the ICGx1 of the
 netlist, because the 25 fF macro clock pin gave a 386 ps edge behind ICGx1.
@@ -838,9 +841,10 @@ register block, the port decode beside the queue's output stage, a flag
 test beside each head record's registers, and the decision gates in the
 spare area. On the release 1.2 base at 0.909 ns, the cells of the paths that
 the new logic made late then move to faster threshold voltages, which adds
-and moves no cell, and repair on the routed wires adds 5 buffers: the ECO
-adds 71 cells, removes 3 and moves 1, against the limit of 300 added or
-moved (release 1.1 at 1.0 ns: 124 added, 71 moved). ``eco/README.rst`` gives
+and moves no cell and leaves the clock network alone, and repair on the
+routed wires adds one buffer: the ECO adds 67 cells, removes 3 and moves 1,
+against the limit of 300 added or moved (release 1.1 at 1.0 ns: 124 added,
+71 moved). ``eco/README.rst`` gives
 the steps and figures, and ``runs/signoff/cib_eco.txt`` the frozen check's
 counts.
 

@@ -287,20 +287,20 @@ fill cells next to what they read; the rest of each fill cell's width is
 filled again.
 
 Figures of the edited database, from ``build/cib_eco/eco_figures.txt`` and the
-ECO's log, on the base top of release 1.2 (commit 74ca267):
+ECO's log, on the base top of the 1.1 GHz build (commit d64aabc):
 
 =============================================  ==================================
 Figure                                         ECO
 =============================================  ==================================
 gates and flops of the edit                    66 (65 gates, 1 flip-flop)
-cells added, fill cells apart                  71 (the edit, 1 slew buffer and
-                                               4 hold buffers)
+cells added, fill cells apart                  67 (the edit and 1 slew buffer)
 cells removed                                  3 (``hold_set``, its reset gate,
                                                the discard tie cell)
 cells moved                                    1
-cells resized                                  2,473, most of them threshold
-                                               swaps (1,639 RVT to LVT, 1,547
-                                               LVT to SLVT, some cells twice)
+cells resized                                  2,465, most of them threshold
+                                               swaps (1,620 RVT to LVT, 1,833
+                                               LVT to SLVT, some cells twice;
+                                               none in the clock network)
 flip-flops added, removed                      1, 1
 scan chains changed                            chain 27 (the new flop, 795),
                                                chain 23 (``hold_set`` out, 793)
@@ -311,10 +311,12 @@ routing violations                             0
 
 After the edits and their routing, the layout tool's timing of the ECO top
 read -237.3 ps setup at SS and +8.7 ps hold; the threshold swaps took setup
-to +16.0 ps and hold to -9.4 ps, and the repair ended at +13.6 ps setup and
-+2.5 ps hold, at SS and FF. The loop's worst slack at SS, by the layout
-tool's extraction, is +133.1 ps on the base and +24.7 ps on the ECO
-revision. Sign-off's own figures, with the frozen check's counts, are in
+to +8.9 ps and hold to +3.1 ps, and the repair ended at +11.3 ps setup and
++3.1 ps hold, at SS and FF, with one slew buffer. The loop's worst slack at
+SS, by the layout tool's extraction, is +133.1 ps on the base and +31.2 ps on
+the ECO revision. The swaps leave clock gates and every cell that drives a
+clock net as they are, since the top's clock tree is frozen: a first run
+that let them swap 19 clock tree buffers failed the frozen check. Sign-off's own figures, with the frozen check's counts, are in
 ``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
 decode and flag tests in the spare area, let the queue's output stage and
 the lane 3 record registers drive wires of 45 to 60 um, and missed by

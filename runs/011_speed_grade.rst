@@ -194,3 +194,98 @@ The three kinds of fix that the release uses are the threshold-voltage plan
 reserve in synthesis (trial 13), which rebuilt the loop's arithmetic for the
 time that it has, and hold buffers trimmed from late paths (trial 11). The
 RTL and the floorplan are those of release 1.1.
+
+Sign-off of the 1.1 GHz build
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean checkout of
+commit 74ca267 (trial 14's flow) under ``/work``, with an empty build
+folder. ``cib_lane`` gave SIGNOFF PASS with 28 checks and ``cib`` with 29,
+its goals of die area (at most 62,000 um2) and period (``period_ns`` 0.909,
+which the report gives as ``period_clk_ns``; ``period_lite_clk_ns`` 1.818)
+among them, and the lock check passed at each. ``cib_eco`` failed the frozen
+check: its threshold swaps had changed the threshold voltage of 19 clock
+tree buffers, which lie on some of its late paths. The run was stopped
+there, so it wrote no own-script or lockstep results, and ``runs/signoff.csv``
+holds its renewed figures of ``cib_lane`` and ``cib``.
+
+Commit d64aabc leaves the clock network out of the ECO's swaps; the base's
+swaps are as they were. Built at 8 threads, its lane and base top are those
+of the clean run: the final DEFs of both are the same byte for byte. On that
+build ``signoff run --record -j 8 signoff/cib_eco.toml`` gave @@ECO_VERDICT@@,
+and the own scripts ran on both revisions and the lockstep comparison on both
+revisions' RTL and final netlists (below). One ``make signoff`` from a clean
+checkout of d64aabc, and ``make handoff`` after it, have not been run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 figures come from its clean run of commit 7d696e7 (run record
+010); those of 1.2 from the runs above. Slacks are sign-off's unless named.
+Power is the sign-off command's workload estimate, with leakage at its
+typical corner; the block is the top and four lanes.
+
+========================================  ======================  ======================
+Figure                                    1.1 (7d696e7), 1.0 GHz  1.1 GHz build
+========================================  ======================  ======================
+``clk``, ``lite_clk`` period              1.0, 2.0 ns             0.909, 1.818 ns
+lane setup, hold                          +155.8, +9.5 ps         +87.9, +10.5 ps
+base top setup, hold                      +36.8, +9.6 ps          +52.4, +8.4 ps
+ECO top setup, hold                       +13.9, +7.5 ps          @@ECO_SH@@
+loop slack at SS, base (own script)       +108.5 ps               +133.1 ps
+loop slack at SS, ECO (own script)        +20.2 ps                +31.2 ps
+flat timing, base: setup, hold            +10.2, +9.6 ps          +35.9, +9.0 ps
+flat timing, ECO: setup, hold             +10.1, +7.9 ps          +11.2, +3.1 ps
+SLVT, LVT share: lane                     0%, 6.4%                0%, 7.0%
+SLVT, LVT share: base top                 0%, 20.2%               12.1%, 6.8%
+SLVT, LVT share: ECO top                  0%, 20.3%               16.0%, 6.3%
+power, leakage: lane                      26.4, 1.42 mW           27.7, 1.42 mW
+power, leakage: base top                  136.0, 1.56 mW          143.4, 1.63 mW
+power, leakage: block, base               241.6, 7.24 mW          254.2, 7.31 mW
+power: ECO top                            136.1 mW                @@ECO_P@@
+wire length: lane, base top               110,077, 655,044 um     108,941, 702,541 um
+global route overflow: lane, base top     12, 32                  2, 36
+die area                                  61,889.2 um2            61,889.2 um2
+ECO cells added and moved (300 allowed)   124 + 71 = 195          @@ECO_N@@
+IR drop: lane, base top                   0.54%, 1.25%            0.69%, 1.31%
+========================================  ======================  ======================
+
+The block's workload power rises 5.2%, from 241.6 to 254.2 mW. The top's
+logic (internal and switching) rises from 19.3 to 21.4 mW, 10.9%, and its
+clock from 5.94 to 6.56 mW, 10.5%, with the 10% higher clock rate; its macros
+from 116.7 to 121.9 mW, 4.5%, since the stated 0.8 mW a macro does not scale.
+The lane rises 5.0%, mostly in its macros (20.7 to 21.5 mW). Leakage is 2.9%
+of the block's power (3.0% in release 1.1): the top's 5,726 SLVT cells add
+4.3% to its leakage at the typical corner, and the lane, which has no SLVT,
+leaks as before. The lane's LVT share stays near 7%; the top's LVT share
+falls because its repair and swaps moved LVT cells on to SLVT.
+
+Own scripts, lockstep and hand-off on d64aabc's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-signoff`` and ``make own-signoff-eco`` passed
+(``runs/signoff/own_signoff*.txt``). Flat timing of the top with its four
+lanes, in both modes at SS and FF: base setup +35.9 ps and hold +9.0 ps, ECO
+setup +11.2 ps and hold +3.1 ps. Scan shift through every chain: the lane's
+4 chains (196 bits), the base top's 29 (6,227 bits) and the ECO top's 29
+(6,256 bits). The four-state check passed on both. Layout targets: SLVT
+0% of the lane's cells, 12.1% of the base top's and 16.0% of the ECO top's,
+at most 25% asked; top routing on M2 to M7. The loop margin at SS: +133.1 ps
+on the base (at least 100 asked) and +31.2 ps on the ECO revision.
+
+``make lockstep lockstep-netlist`` compared 32 runs, the workload and mixed
+tests at seeds 1 to 4 on both revisions' RTL and final netlists, with no
+mismatching cycle (``runs/lockstep.rst``).
+
+``make handoff`` wrote both revisions' views, and each plain hand-off SDC
+(level, mode and slow, typical or fast corner) gave the project
+constraints' worst setup and hold and per-port slacks within 0.0005 ps
+(``runs/signoff/handoff.txt``).
+
+The lane edges at 0.909 ns (``report_lane_edges.tcl`` on the routed base
+top) and the budgets are in the specification's Port budgets section. The
+routed base top's class report (``report_classes.tcl``) has 124 endpoints
+under 100 ps, none under 0: core ports +56.3 ps, the egress output stages
++58.6 ps, the order queue +85.6 ps, lane ports +88.7 ps and the paths into
+or out of the loop +91.0 ps; the loop's own paths and the register block
+are above 100 ps.

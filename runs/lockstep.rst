@@ -70,10 +70,11 @@ at 0.
 Results
 =======
 
-The results below are those of ``make signoff`` from a clean checkout of
-commit 7d696e7 (release 1.1), which runs ``make lockstep`` and ``make
-lockstep-netlist`` after the sign-off of both revisions. Release 1.0
-(c520490) gave the same counts, with no mismatching cycle.
+The results below are those of ``make lockstep`` and ``make
+lockstep-netlist`` on the build of commit d64aabc, the 1.1 GHz build, whose
+netlists carry its threshold swaps (run record 011). The RTL is that of
+release 1.1. The clean ``make signoff`` runs of release 1.1 (7d696e7) and
+release 1.0 (c520490) gave the same counts, with no mismatching cycle.
 
 ============================  =========  =====  ====================================  ===========
 Comparison                    Test       Seeds  Cycles compared                       Mismatching

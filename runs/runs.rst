@@ -229,3 +229,67 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,056
      - `Release 1.1 <010_release_1_1.rst>`_
+
+   * - 11
+     - 8ab07c0 to 74ca267
+     - ``cib``
+     - GDS, 14 trials at 0.909 ns
+     - +56.3
+     - 0
+     - +9.0
+     - 36
+     - 0
+     - 7,096
+     - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_
+
+
+   * - 12
+     - 74ca267
+     - ``cib_lane``
+     - sign-off, PASS
+     - +87.9
+     - 0
+     - +10.5
+     - 2
+     - 0
+     - 1,591
+     - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_
+
+
+   * - 12
+     - 74ca267
+     - ``cib``
+     - sign-off, PASS
+     - +52.4
+     - 0
+     - +8.4
+     - 36
+     - 0
+     - 7,096
+     - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_
+
+
+   * - 12
+     - 74ca267
+     - ``cib_eco``
+     - sign-off, FAIL (frozen: 19 clock buffers swapped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_
+
+
+   * - 13
+     - d64aabc
+     - ``cib_eco``
+     - @@ROW13_STAGE@@
+     - @@ROW13_WNS@@
+     - 0
+     - @@ROW13_HOLD@@
+     - --
+     - 0
+     - @@ROW13_AREA@@
+     - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_

@@ -3,19 +3,19 @@ cib,bench_cycles,2804
 cib,bench_drain_rate_pct,100
 cib,bench_idle_latency_cycles,12
 cib,bench_line_rate_pct,100
-cib,cell_area_um2,7043.88
+cib,cell_area_um2,7096.07
 cib,core_area_um2,60683.1
 cib,die_area_um2,61889.2
 cib,excepted_endpoints,37
 cib,exceptions,7
-cib,hold_slack_ns,0.009634
-cib,max_delays_ns,3
-cib,period_ns,1
-cib,power_mw,136.04
-cib,setup_slack_ns,0.036788
-cib,synth_cells,29933
-cib,timed_endpoints,44570
-cib,wire_length_um,655044
+cib,hold_slack_ns,0.008425
+cib,max_delays_ns,2.727
+cib,period_ns,0.909
+cib,power_mw,143.444
+cib,setup_slack_ns,0.052398
+cib,synth_cells,30783
+cib,timed_endpoints,44304
+cib,wire_length_um,702541
 cib_eco,bench_cycles,2804
 cib_eco,bench_drain_rate_pct,100
 cib_eco,bench_idle_latency_cycles,12
@@ -38,15 +38,15 @@ cib_lane,bench_cycles,2804
 cib_lane,bench_drain_rate_pct,100
 cib_lane,bench_idle_latency_cycles,12
 cib_lane,bench_line_rate_pct,100
-cib_lane,cell_area_um2,1581.38
+cib_lane,cell_area_um2,1590.71
 cib_lane,core_area_um2,8727.3
 cib_lane,die_area_um2,9135.54
 cib_lane,excepted_endpoints,4
 cib_lane,exceptions,3
-cib_lane,hold_slack_ns,0.009467
-cib_lane,period_ns,1
-cib_lane,power_mw,26.387
-cib_lane,setup_slack_ns,0.155776
-cib_lane,synth_cells,8447
+cib_lane,hold_slack_ns,0.010506
+cib_lane,period_ns,0.909
+cib_lane,power_mw,27.6952
+cib_lane,setup_slack_ns,0.087931
+cib_lane,synth_cells,8474
 cib_lane,timed_endpoints,11876
-cib_lane,wire_length_um,110077
+cib_lane,wire_length_um,108941
