@@ -212,7 +212,13 @@ holds its renewed figures of ``cib_lane`` and ``cib``.
 Commit d64aabc leaves the clock network out of the ECO's swaps; the base's
 swaps are as they were. Built at 8 threads, its lane and base top are those
 of the clean run: the final DEFs of both are the same byte for byte. On that
-build ``signoff run --record -j 8 signoff/cib_eco.toml`` gave @@ECO_VERDICT@@,
+build ``signoff run --record -j 8 signoff/cib_eco.toml`` gave SIGNOFF FAIL with 29 checks passed and one
+failed, ``levels``: no whole sign-off run of the lane had been made in that
+build folder, although the lane's GDS, the same byte for byte, passed its
+whole run in the clean run of 74ca267. The frozen check passed (67 cells
+added, 3 removed, 1 moved, the clock tree unchanged), and so did slack,
+electrical, the goals and the rest. Its power figure is open: 33.0 mW, of
+which the macros 11.1 mW, against 121.9 mW for the same macros on the base,
 and the own scripts ran on both revisions and the lockstep comparison on both
 revisions' RTL and final netlists (below). One ``make signoff`` from a clean
 checkout of d64aabc, and ``make handoff`` after it, have not been run.
@@ -231,7 +237,7 @@ Figure                                    1.1 (7d696e7), 1.0 GHz  1.1 GHz build
 ``clk``, ``lite_clk`` period              1.0, 2.0 ns             0.909, 1.818 ns
 lane setup, hold                          +155.8, +9.5 ps         +87.9, +10.5 ps
 base top setup, hold                      +36.8, +9.6 ps          +52.4, +8.4 ps
-ECO top setup, hold                       +13.9, +7.5 ps          @@ECO_SH@@
+ECO top setup, hold                       +13.9, +7.5 ps          +11.4, +2.7 ps
 loop slack at SS, base (own script)       +108.5 ps               +133.1 ps
 loop slack at SS, ECO (own script)        +20.2 ps                +31.2 ps
 flat timing, base: setup, hold            +10.2, +9.6 ps          +35.9, +9.0 ps
@@ -242,11 +248,11 @@ SLVT, LVT share: ECO top                  0%, 20.3%               16.0%, 6.3%
 power, leakage: lane                      26.4, 1.42 mW           27.7, 1.42 mW
 power, leakage: base top                  136.0, 1.56 mW          143.4, 1.63 mW
 power, leakage: block, base               241.6, 7.24 mW          254.2, 7.31 mW
-power: ECO top                            136.1 mW                @@ECO_P@@
+power: ECO top                            136.1 mW                33.0 mW (open, above)
 wire length: lane, base top               110,077, 655,044 um     108,941, 702,541 um
 global route overflow: lane, base top     12, 32                  2, 36
 die area                                  61,889.2 um2            61,889.2 um2
-ECO cells added and moved (300 allowed)   124 + 71 = 195          @@ECO_N@@
+ECO cells added and moved (300 allowed)   124 + 71 = 195          67 + 1 = 68
 IR drop: lane, base top                   0.54%, 1.25%            0.69%, 1.31%
 ========================================  ======================  ======================
 

@@ -285,11 +285,11 @@ and macros. A dash means that the stage does not give the figure.
    * - 13
      - d64aabc
      - ``cib_eco``
-     - @@ROW13_STAGE@@
-     - @@ROW13_WNS@@
+     - sign-off, FAIL (levels: no lane run in that build; 29 checks passed)
+     - +11.4
      - 0
-     - @@ROW13_HOLD@@
+     - +2.7
      - --
      - 0
-     - @@ROW13_AREA@@
+     - 7,103
      - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_

@@ -20,20 +20,20 @@ cib_eco,bench_cycles,2804
 cib_eco,bench_drain_rate_pct,100
 cib_eco,bench_idle_latency_cycles,12
 cib_eco,bench_line_rate_pct,100
-cib_eco,cell_area_um2,7056.02
+cib_eco,cell_area_um2,7103.03
 cib_eco,core_area_um2,60683.1
 cib_eco,die_area_um2,61889.2
-cib_eco,eco_cells_added_or_moved,195
+cib_eco,eco_cells_added_or_moved,68
 cib_eco,excepted_endpoints,37
 cib_eco,exceptions,7
-cib_eco,hold_slack_ns,0.007476
-cib_eco,max_delays_ns,3
-cib_eco,period_ns,1
-cib_eco,power_mw,136.082
-cib_eco,setup_slack_ns,0.013916
-cib_eco,synth_cells,30154
-cib_eco,timed_endpoints,44574
-cib_eco,wire_length_um,658087
+cib_eco,hold_slack_ns,0.002743
+cib_eco,max_delays_ns,2.727
+cib_eco,period_ns,0.909
+cib_eco,power_mw,32.9962
+cib_eco,setup_slack_ns,0.011416
+cib_eco,synth_cells,30250
+cib_eco,timed_endpoints,44308
+cib_eco,wire_length_um,705335
 cib_lane,bench_cycles,2804
 cib_lane,bench_drain_rate_pct,100
 cib_lane,bench_idle_latency_cycles,12
