@@ -217,8 +217,9 @@ failed, ``levels``: no whole sign-off run of the lane had been made in that
 build folder, although the lane's GDS, the same byte for byte, passed its
 whole run in the clean run of 74ca267. The frozen check passed (67 cells
 added, 3 removed, 1 moved, the clock tree unchanged), and so did slack,
-electrical, the goals and the rest. Its power figure is open: 33.0 mW, of
-which the macros 11.1 mW, against 121.9 mW for the same macros on the base,
+electrical, the goals and the rest. Its power figure, 33.0 mW, leaves out
+the four lanes for the same reason: the sign-off command takes a lane's power
+from the lane's own run in the build (110.8 mW of the base top's 143.4 mW),
 and the own scripts ran on both revisions and the lockstep comparison on both
 revisions' RTL and final netlists (below). One ``make signoff`` from a clean
 checkout of d64aabc, and ``make handoff`` after it, have not been run.
@@ -229,7 +230,9 @@ Before and after
 Release 1.1 figures come from its clean run of commit 7d696e7 (run record
 010); those of 1.2 from the runs above. Slacks are sign-off's unless named.
 Power is the sign-off command's workload estimate, with leakage at its
-typical corner; the block is the top and four lanes.
+typical corner. The top's figure holds its four lanes, whose power the
+command takes from the lane's own run; the top's leakage figure is its own
+cells', and the block's leakage adds the lanes'.
 
 ========================================  ======================  ======================
 Figure                                    1.1 (7d696e7), 1.0 GHz  1.1 GHz build
@@ -246,9 +249,9 @@ SLVT, LVT share: lane                     0%, 6.4%                0%, 7.0%
 SLVT, LVT share: base top                 0%, 20.2%               12.1%, 6.8%
 SLVT, LVT share: ECO top                  0%, 20.3%               16.0%, 6.3%
 power, leakage: lane                      26.4, 1.42 mW           27.7, 1.42 mW
-power, leakage: base top                  136.0, 1.56 mW          143.4, 1.63 mW
-power, leakage: block, base               241.6, 7.24 mW          254.2, 7.31 mW
-power: ECO top                            136.1 mW                33.0 mW (open, above)
+power (block), top's own leakage          136.0, 1.56 mW          143.4, 1.63 mW
+block leakage, share of block power       7.24 mW, 5.3%           7.31 mW, 5.1%
+power: ECO top                            136.1 mW                33.0 mW, lanes left out
 wire length: lane, base top               110,077, 655,044 um     108,941, 702,541 um
 global route overflow: lane, base top     12, 32                  2, 36
 die area                                  61,889.2 um2            61,889.2 um2
@@ -256,14 +259,15 @@ ECO cells added and moved (300 allowed)   124 + 71 = 195          67 + 1 = 68
 IR drop: lane, base top                   0.54%, 1.25%            0.69%, 1.31%
 ========================================  ======================  ======================
 
-The block's workload power rises 5.2%, from 241.6 to 254.2 mW. The top's
-logic (internal and switching) rises from 19.3 to 21.4 mW, 10.9%, and its
-clock from 5.94 to 6.56 mW, 10.5%, with the 10% higher clock rate; its macros
-from 116.7 to 121.9 mW, 4.5%, since the stated 0.8 mW a macro does not scale.
-The lane rises 5.0%, mostly in its macros (20.7 to 21.5 mW). Leakage is 2.9%
-of the block's power (3.0% in release 1.1): the top's 5,726 SLVT cells add
-4.3% to its leakage at the typical corner, and the lane, which has no SLVT,
-leaks as before. The lane's LVT share stays near 7%; the top's LVT share
+The block's workload power, the top's figure with its four lanes, rises
+5.4%, from 136.0 to 143.4 mW. The four lanes give 110.8 mW of it (105.6 mW
+in release 1.1): each lane rises 5.0%, mostly in its macros (20.7 to
+21.5 mW). The top's own logic (internal and switching) rises from 19.3 to
+21.4 mW, 10.9%, and its clock from 5.94 to 6.56 mW, 10.5%, with the 10%
+higher clock rate; the stated 0.8 mW a FIFO macro does not scale. Leakage
+is 5.1% of the block's power (5.3% in release 1.1): the top's 5,726 SLVT
+cells add 4.3% to its own cells' leakage at the typical corner, and the
+lane, which has no SLVT, leaks as before. The lane's LVT share stays near 7%; the top's LVT share
 falls because its repair and swaps moved LVT cells on to SLVT.
 
 Own scripts, lockstep and hand-off on d64aabc's build
