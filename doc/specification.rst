@@ -320,7 +320,7 @@ at FF, where hold repair would pad the register block's request paths
 (``flow/cib/cts.mk``).
 
 The built trees give these figures at the slow corner, from the sign-off
-runs of the 1.1 GHz build (commit 74ca267's clean run), and the lane clock
+runs of commit 74ca267's clean run, whose layouts release 1.2 (commit 0c73f5a) repeats byte for byte, and the lane clock
 pins from the clock tree stage's log.
 
 ==========================================================  ==================

@@ -287,7 +287,7 @@ fill cells next to what they read; the rest of each fill cell's width is
 filled again.
 
 Figures of the edited database, from ``build/cib_eco/eco_figures.txt`` and the
-ECO's log, on the base top of the 1.1 GHz build (commit d64aabc):
+ECO's log, on the base top of release 1.2 (commit 0c73f5a; the build of d64aabc gave the same):
 
 =============================================  ==================================
 Figure                                         ECO

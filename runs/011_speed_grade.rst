@@ -222,7 +222,8 @@ the four lanes for the same reason: the sign-off command takes a lane's power
 from the lane's own run in the build (110.8 mW of the base top's 143.4 mW),
 and the own scripts ran on both revisions and the lockstep comparison on both
 revisions' RTL and final netlists (below). One ``make signoff`` from a clean
-checkout of d64aabc, and ``make handoff`` after it, have not been run.
+checkout of d64aabc, and ``make handoff`` after it, have not been run in this record; run record 012 gives that run, of commit 0c73f5a
+(release 1.2).
 
 Before and after
 ~~~~~~~~~~~~~~~~

@@ -71,10 +71,11 @@ Results
 =======
 
 The results below are those of ``make lockstep`` and ``make
-lockstep-netlist`` on the build of commit d64aabc, the 1.1 GHz build, whose
-netlists carry its threshold swaps (run record 011). The RTL is that of
-release 1.1. The clean ``make signoff`` runs of release 1.1 (7d696e7) and
-release 1.0 (c520490) gave the same counts, with no mismatching cycle.
+lockstep-netlist`` in the clean ``make signoff`` of commit 0c73f5a, release
+1.2, whose netlists carry its threshold swaps (run record 012); its RTL is that of release 1.1. The build of
+commit d64aabc (run record 011), and the clean ``make signoff`` runs of
+release 1.1 (7d696e7) and release 1.0 (c520490), gave the same counts, with
+no mismatching cycle.
 
 ============================  =========  =====  ====================================  ===========
 Comparison                    Test       Seeds  Cycles compared                       Mismatching

@@ -293,3 +293,39 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,103
      - `1.1 GHz: causes and fixes <011_speed_grade.rst>`_
+
+   * - 14
+     - 0c73f5a
+     - ``cib_lane``
+     - sign-off, PASS
+     - +87.9
+     - 0
+     - +10.5
+     - 2
+     - 0
+     - 1,591
+     - `Release 1.2 <012_release_1_2.rst>`_
+
+   * - 14
+     - 0c73f5a
+     - ``cib``
+     - sign-off, PASS
+     - +52.4
+     - 0
+     - +8.4
+     - 36
+     - 0
+     - 7,096
+     - `Release 1.2 <012_release_1_2.rst>`_
+
+   * - 14
+     - 0c73f5a
+     - ``cib_eco``
+     - sign-off, PASS
+     - +11.4
+     - 0
+     - +2.7
+     - --
+     - 0
+     - 7,103
+     - `Release 1.2 <012_release_1_2.rst>`_

@@ -29,7 +29,7 @@ cib_eco,exceptions,7
 cib_eco,hold_slack_ns,0.002743
 cib_eco,max_delays_ns,2.727
 cib_eco,period_ns,0.909
-cib_eco,power_mw,32.9962
+cib_eco,power_mw,143.777
 cib_eco,setup_slack_ns,0.011416
 cib_eco,synth_cells,30250
 cib_eco,timed_endpoints,44308
