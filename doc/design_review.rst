@@ -10,7 +10,8 @@ fix now in it and the run that covers it. DR-1 to DR-13 come from the first
 review and DR-14 to DR-17 from a second review of the revised plan. DR-18 to
 DR-23 come from a read of the implementation after the base revision's first
 sign-off, and changed the constraints, the flow and the RTL of the read
-engine. DR-27 comes from a read of release 1.1's flow and specification.
+engine. DR-27 comes from a read of release 1.1's flow and specification,
+and DR-28 to DR-30 from a read of release 1.2.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -284,3 +285,52 @@ margin was wrong, or a rare sequence misbehaves.
        of the specification gives the arrivals of the release 1.2 layout.
      - Lines FLW-0955 and FLW-0956 of the top's clock tree log; flat timing
        across the hierarchy in ``make signoff``; run record 011
+   * - DR-28
+     - minor
+     - Release 1.2 held the router's own options and messages outside
+       ``tools/``. ``flow/scripts/cts_finish.tcl`` set the repair prices
+       with ``set_opt_config -area_per_period`` and ``-close_reachable``,
+       which OpenROAD's ``set_opt_config`` does not have, so the clock tree
+       stage would stop on OpenROAD. Run record 011 and the top's
+       clock tree settings quoted the tools' messages. A check of every
+       layout script against OpenROAD 26Q2's help found three more such
+       forms: extraction handed to the timer with ``-for_timing``, a
+       netlist linked from Liberty alone with ``-no_black_boxes``, and a
+       path end's ``check_crpr``.
+     - The four forms are procedures in ``tools/layout_commands.tcl``,
+       which every stage loads with ``tools/layout_session.tcl`` and every
+       layout script sources from ``LAYOUT_COMMANDS_TCL``. They run the
+       same commands at the same points of the flow. The messages are in
+       the log excerpts of ``tools/README.rst``, and the run record speaks
+       of synthesis and the router's repair. Still open: ``CTS_ARGS`` in
+       ``flow/*/cts.mk`` gives the router's own ``-max_skew`` and
+       ``-max_sink_slew``, and a comment in ``flow/cib/config.mk`` names
+       one of its messages.
+     - The list of commands and options checked against OpenROAD 26Q2's
+       help in ``tools/README.rst``. No layout has been rebuilt with the
+       change.
+   * - DR-29
+     - minor
+     - Four scripts new in release 1.2 (``vt_swap.tcl``, ``hold_trim.tcl``,
+       ``report_classes.tcl`` and ``report_lane_edges.tcl``) opened with a
+       paragraph on their method and a list of their settings. The reasons
+       for the settings, such as the 20 ps aim of the threshold swaps or the
+       10 ps of hold slack that the hold trim keeps, stood there and nowhere
+       in the specification.
+     - Each script opens with its title alone, and its code is unchanged.
+       The specification gives each setting with its reason at the step
+       that uses it (Power grid for the swaps, the hold trim and the class
+       report, Port budgets for the lane edge report).
+     - ``make ci-docs``
+   * - DR-30
+     - minor
+     - The README's ECO size row gave 67 cells added and 1 moved (68 of
+       300) and left out the 3 removed and the 2,463 resized, most of them
+       threshold swaps. The specification said that the swaps add and move
+       no cell but gave no count of them, and neither document gave the
+       earlier releases' counts in full.
+     - The README row and the specification's section on the discard ECO
+       give the frozen check's four counts (cells added, removed, resized
+       and moved) for releases 1.0, 1.1 and 1.2.
+     - The frozen check of each release's ``cib_eco`` sign-off
+       (``runs/signoff/cib_eco.txt``, run records 008, 010 and 012)
