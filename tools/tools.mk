@@ -42,9 +42,10 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   -o $(abspath $(1))/results/asap7/$(notdir $(1))/base/1_2_yosys.sdc $(3)
 endef
 
-# Run a layout script with variables: script, log, variables
+# Run a layout script with variables: script, log, variables. The script sources the router's own
+# forms from LAYOUT_COMMANDS_TCL.
 define layout_script
-env $(3) $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(2); \
+env LAYOUT_COMMANDS_TCL=$(abspath tools/layout_commands.tcl) $(3) $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(2); \
 test $${PIPESTATUS[0]} -eq 0
 endef
 
