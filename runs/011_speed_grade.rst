@@ -117,14 +117,16 @@ threads, in the working build. Slacks are the flow's own final reports
        registers, with 102 ps of hold slack on the same paths at FF.
    * - 2
      - ``LITE_CLOCK_LAG`` 45 to 15 ps; ``CLOCK_DELAY_STEP`` 15 to 31 ps (one
-       buffer's delay); repair prices ``-close_reachable 1`` and
-       ``-area_per_period 10`` (RSZ-9945, RSZ-9933 of trial 1's repair)
+       buffer's delay); repair prices ``REPAIR_CLOSE_REACHABLE`` 1 and
+       ``REPAIR_AREA_PER_PERIOD`` 10, because trial 1's repair had stopped
+       with over 1,000 ends within reach and 171% of the cell area free
      - Routed: -8.7 ps on one read data bit, 14 RVT stages behind five hold
        buffers at its input: the repair went by the discard reserve's
        paths and left it. FF hold +10.4 ps.
    * - 3
      - Threshold swaps on the routed top (``vt_swap.tcl``, 10 ps aim);
-       the lane rebuilt at 0.909 ns; SLVT fill cells (DPL-0050)
+       the lane rebuilt at 0.909 ns; SLVT fill cells for the gaps that
+       detailed placement left beside SLVT cells
      - Base +17.1 ps setup, +10.6 ps hold, loop +102.1 ps; 754 RVT-to-LVT
        and 91 LVT-to-SLVT swaps. The ECO added 1,229 cells and moved 1,117:
        the base's repair prices, stored in the database, made the ECO's
@@ -146,8 +148,8 @@ threads, in the working build. Slacks are the flow's own final reports
      - Base guard 0; ECO guard 30 ps at SS
      - Base -16.6 ps: three RVT cells stayed on the ``tready`` path to the
        record output stage; loop +106.6 ps. ECO 379 added, 303 hold buffers:
-       laypnr pads every end that meets hold by less than the margin
-       (RSZ-9495), 545 of them.
+       the router's hold repair pads every end that meets hold by less than
+       the margin, 545 of them.
    * - 8
      - ECO timed at SS and FF, guard 20 ps
      - ECO 674 added, 458 moved: 2,481 swaps were barred and the repair
@@ -168,8 +170,8 @@ threads, in the working build. Slacks are the flow's own final reports
        ``final_next``.
    * - 12
      - ``LOOP_RESERVE`` passed to synthesis
-     - No change: gatesyn knows no ``is_sequential`` in SDC queries, so the
-       block that sets the reserve was skipped there (SDC-002).
+     - No change: synthesis knows no ``is_sequential`` property in its SDC
+       queries, so it warned and skipped the block that sets the reserve.
    * - 13
      - The SDC takes loop registers from ``all_registers``; synthesis sees
        the reserve

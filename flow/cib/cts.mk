@@ -32,6 +32,6 @@ export BLOCK_LATENCY_FILE = $(LANE_VIEWS)/latency_slow.txt
 
 # Repair prices. The discard reserve's paths (constraints/cib.sdc) stay behind the other ends at
 # 0.909 ns, and the repair, which goes by the worst end, then left over 1,000 others that were within
-# reach (RSZ-9945), with room to spare in the core (RSZ-9933: 171% of the cell area free).
+# reach, with 171% of the cell area still free in the core (run record 011).
 export REPAIR_CLOSE_REACHABLE = 1
 export REPAIR_AREA_PER_PERIOD = 10

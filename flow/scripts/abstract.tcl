@@ -7,10 +7,11 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 
 # Extract a routed block, estimate a placed one
 if {[info exists ::env(ABSTRACT_RCX_RULES)] && $::env(ABSTRACT_RCX_RULES) ne ""} {
-  extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES) -for_timing
+  extract_for_timing $::env(ABSTRACT_RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

@@ -243,14 +243,9 @@ report_clock_skew -digits 1
 # Free the hold buffer cells, which the platform bars with the other small drives
 unset_dont_use [get_lib_cells */HB*]
 
-# Repair prices, where the level sets them. They are stored in the design, so the repairs of the
-# later stages keep them.
-if {[info exists ::env(REPAIR_AREA_PER_PERIOD)]} {
-  set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
-}
-if {[info exists ::env(REPAIR_CLOSE_REACHABLE)]} {
-  set_opt_config -close_reachable $::env(REPAIR_CLOSE_REACHABLE)
-}
+# Set the level's repair prices (tools/layout_commands.tcl). They are stored in the design, so the
+# repairs of the later stages keep them.
+set_repair_prices
 
 repair_timing_helper
 detailed_placement

@@ -12,6 +12,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_spef $::env(HANDOFF_SPEF)
+source $::env(LAYOUT_COMMANDS_TCL)
 
 # Read the constraints with the tree built, so that each budget is referred to a register clock pin
 set ::env(SIGNOFF_MODE) $handoff_mode
@@ -46,7 +47,7 @@ foreach side {max min} {
   foreach path_end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count [llength [all_outputs]]] {
     if {[$path_end is_output_delay]} {
       dict set output_checks [get_full_name [$path_end pin]],[get_name [$path_end target_clk]],$side \
-        [expr {[sta::time_sta_ui [$path_end target_clk_delay]] + [sta::time_sta_ui [$path_end check_crpr]]}]
+        [expr {[sta::time_sta_ui [$path_end target_clk_delay]] + [sta::time_sta_ui [path_end_crpr $path_end]]}]
     }
   }
 }

@@ -13,7 +13,7 @@
 #   HOLD_TRIM_PATHS    most endpoints to read
 
 set ::trim_block [ord::get_db_block]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 
 # The delay of an instance's arc from its input A to its output Y, the largest at any corner loaded, in ps
 proc trim_buffer_delay {name} {

@@ -16,8 +16,9 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 if {$::env(REPORT_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

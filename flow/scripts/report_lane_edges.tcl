@@ -16,7 +16,8 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source $::env(LAYOUT_COMMANDS_TCL)
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(REPORT_SDC)

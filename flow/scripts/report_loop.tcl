@@ -5,12 +5,13 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 
 # Read the sign-off parasitics where given, else extract the routed wires
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func

@@ -5,10 +5,11 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 
 # Extract routed wires, estimate the rest
 if {$::env(REPORT_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -9,6 +9,9 @@ proc input_file {name} {
   return $name
 }
 
+# Load the router's own procedures
+source $::env(LAYOUT_COMMANDS_TCL)
+
 set top $::env(FLAT_TOP)
 # The SDC is read at global level and sets a variable mode of its own, so the mode is kept under another name
 set flat_mode $::env(FLAT_MODE)
@@ -23,7 +26,7 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog [input_file $netlist]
 }
-if {![link_design -no_black_boxes $top]} {
+if {![link_for_timing $top 1]} {
   puts "FLAT TIMING FAIL: $top does not link, a cell is in no library or netlist"
   exit 2
 }

@@ -9,6 +9,9 @@ proc input_file {name} {
   return $name
 }
 
+# Load the router's own procedures
+source $::env(LAYOUT_COMMANDS_TCL)
+
 set top $::env(CHECK_TOP)
 set check_mode $::env(CHECK_MODE)
 set sdc [input_file $::env(CHECK_SDC)]
@@ -20,7 +23,7 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty [input_file $lib]
 }
 read_verilog [input_file $::env(CHECK_NETLIST)]
-if {![link_design $top]} {
+if {![link_for_timing $top]} {
   puts "HANDOFF TIMING FAIL: $top does not link"
   exit 2
 }
