@@ -612,6 +612,56 @@ which meets 0.909 ns with LVT and RVT, keeps them. The SLVT and LVT shares of
 each level and the leakage are in run record 011 and the README; the layout
 target check holds each level to 25% SLVT.
 
+The swaps are needed because timing repair goes by the worst end, and leaves
+ends that are within reach while a worse one stays behind. The kit's
+flavors of a cell share their footprint and pins, so a swap changes no wire.
+Each round takes the endpoints under ``VT_SWAP_MARGIN`` (20 ps) of setup
+slack and swaps every cell on their worst paths one step. The 20 ps cover
+the spread of about 20 ps that the same flow showed from one run to the
+next. A round reads at most ``VT_SWAP_PATHS`` (5,000) endpoints, more than
+the 1,026 under 100 ps of release 1.1's top at 0.909 ns, and at most
+``VT_SWAP_ROUNDS`` (8) rounds run. The swaps stop sooner when no endpoint is
+under the aim or a round swaps nothing. ``VT_SLVT_SHARE`` (0.20) keeps SLVT
+to a fifth of the standard cells, inside the 25% that the level may have.
+The settings are in ``flow/cib/route.mk``.
+
+A cell with a pin under ``VT_HOLD_GUARD`` of hold slack keeps its threshold
+voltage, because a faster cell there would only send hold repair to pad the
+path again. The base's guard is -1000 ps, which lets every cell be swapped.
+The repair that follows pads hold, and the base has no cell budget.
+A guard of 0 left three RVT cells on the ``tready`` path to the record
+output stage, 16.6 ps short at the end of the flow. The ECO's guard is 8 ps,
+timed at SS and FF, because each hold buffer counts against its 300 cells.
+A guard of 20 ps barred 2,481 swaps there, and the repair then buffered 552
+nets. The ECO also leaves every cell of the clock network as it is, since
+the top's clock tree is frozen.
+
+Before the swaps, in the edit that buffers the scan inputs at the lane pins,
+the top takes hold buffers off its late paths (``flow/scripts/hold_trim.tcl``).
+Hold repair at the clock tree and global route stages pads paths for the
+skew and wires that it sees then, and on the routed top some of that padding
+is no longer needed. On a late path it costs setup. At 0.909 ns three hold
+buffers at a prefetched record bit took 106 ps from the decision loop, with
+115 ps of hold slack behind them at FF. The edit reads the worst paths of up
+to ``HOLD_TRIM_PATHS`` (5,000) endpoints under ``HOLD_TRIM_MARGIN`` (20 ps)
+of setup slack, the aim of the swaps. It removes each hold buffer on them
+whose output has at least the buffer's own delay plus ``HOLD_TRIM_GUARD``
+(10 ps) of hold slack at SS and FF. The 10 ps are the hold margin that the
+clock tree stage's repair aims for (``HOLD_SLACK_MARGIN``). The buffer's
+loads move to its input net, and the router follows the changed nets.
+
+The classes of late paths in run record 011 come from
+``flow/scripts/report_classes.tcl`` (``make build/cib/report_classes.txt``).
+It times a database at one corner in mode ``func``, extracting a routed
+database's wires or estimating a placed one's (``REPORT_PARASITICS``). Every
+endpoint under ``CLASS_LIMIT`` (100 ps) of setup slack goes into a class by
+the names at its path's two ends, and each class gets its endpoints under 0
+and under the limit, its worst slack and its worst path's cell and wire
+delay. The limit is the margin that the decision loop must keep, so the
+loop's paths are listed while they are still within it. At most
+``CLASS_PATHS`` (20,000) endpoints are read, far more than the 1,026 under
+the limit in release 1.1's top at 0.909 ns.
+
 
 Port budgets
 ============
@@ -655,7 +705,14 @@ The budgets were derived again from the routed top at 0.909 ns
 (``flow/scripts/report_lane_edges.tcl``, ``make build/cib/report_lane_edges.txt``):
 for each group of lane pins, the share of the cycle that the top's side of the
 worst path takes, counted as the lane's budgets are, from the mean clock
-arrival at the registers. Figures of the release 1.2 layout, slow corner:
+arrival at the registers. Into a lane, the top's share is the arrival at the
+lane pin less the mean arrival, which is the top's launch and wire. Out of a
+lane, it is the period plus the mean arrival, less the arrival at the lane
+pin and the slack, which leaves the top's wire, logic, setup and uncertainty.
+The report times the routed top with the lanes' slow views in mode ``func``,
+and gives each group's budget from ``constraints/cib_lane.sdc``
+(``LANE_EDGE_BUDGETS`` in the ``Makefile``), since that is what the lane
+leaves the top. Figures of the release 1.2 layout, slow corner:
 
 .. list-table::
    :header-rows: 1

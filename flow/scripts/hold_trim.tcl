@@ -1,16 +1,4 @@
-# Hold buffers taken off late paths on the routed top
-#
-# Hold repair at the clock tree and global route stages pads paths for the skew and wires that it sees
-# then. By the routed design some of that padding is no longer needed, and where it sits on a path that
-# is late, it costs setup: at 0.909 ns three hold buffers at a prefetched record bit took 106 ps from the
-# decision loop, with 115 ps of hold slack left behind them at FF (run record 011). This edit takes every
-# endpoint whose setup slack is under HOLD_TRIM_MARGIN ps, and removes each hold buffer on its worst path
-# whose output keeps at least HOLD_TRIM_GUARD ps of hold slack, at the corners loaded, more than the
-# buffer's own delay at SS. Its loads move to its input net. The router then follows the changed nets.
-#
-#   HOLD_TRIM_MARGIN   ps of setup slack under which a path is trimmed
-#   HOLD_TRIM_GUARD    ps of hold slack that must remain after a removal
-#   HOLD_TRIM_PATHS    most endpoints to read
+# Hold buffers taken off late paths
 
 set ::trim_block [ord::get_db_block]
 extract_for_timing $::env(RCX_RULES)

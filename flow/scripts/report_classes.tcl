@@ -1,15 +1,4 @@
-# Setup endpoints by class of path, with each worst path's cell and wire delay
-#
-# Reads a database at one corner, times it with the project's constraints in mode func, and sorts
-# every endpoint whose worst setup slack is under CLASS_LIMIT ps into the classes below, by the names
-# of its path's start and end. For each class it gives the endpoints under 0 and under the limit,
-# the worst slack, and the worst path's delay split into cells (clock-to-output and gates) and
-# wires (the delay at each cell input), as a sum over the class's paths.
-#
-#   REPORT_DB, REPORT_LIBS, REPORT_SDC, PLATFORM_DIR   database, Liberty of the corner, constraints
-#   REPORT_PARASITICS   extract (routed wires) or placement (estimate)
-#   CLASS_LIMIT         ps, default 100
-#   CLASS_PATHS         most endpoints to read, default 20000
+# Late endpoints by class of path
 
 read_db $::env(REPORT_DB)
 foreach lib $::env(REPORT_LIBS) {

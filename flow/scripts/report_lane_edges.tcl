@@ -1,15 +1,4 @@
-# Top's share of the paths across the lane edges, against the lane port budgets
-#
-# Times the routed top (lanes by their views) at the slow corner in mode func and, for each group of
-# lane pins, finds how much of the clk period the top's side of the worst path takes, counted as the
-# lane's budgets are, from the mean clock arrival at the registers:
-#   into a lane:   arrival at the lane pin less the mean arrival (the top's launch and wire)
-#   out of a lane: the period plus the mean arrival, less the arrival at the lane pin and the slack
-#                  (the top's wire, logic, setup and uncertainty)
-# The lane's budget for the group is what the top may take; the lane keeps the rest of the period.
-#
-#   REPORT_DB, REPORT_LIBS, REPORT_SDC, PLATFORM_DIR   routed top, Liberty of the slow corner, constraints
-#   LANE_BUDGETS   group, direction (in or out), pin pattern and budget in ps, four to an entry
+# Top's share of the lane edge paths
 
 read_db $::env(REPORT_DB)
 foreach lib $::env(REPORT_LIBS) {

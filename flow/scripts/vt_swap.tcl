@@ -1,21 +1,4 @@
 # Threshold voltage swaps on a routed design
-#
-# The late paths of the top are over 90% cell delay (run record 011). Timing repair goes by the worst
-# end, and leaves ends that are within reach when a worse one stays behind. This stage takes every
-# endpoint whose setup slack is under VT_SWAP_MARGIN ps and moves each cell on its worst path one step
-# faster in threshold voltage, RVT to LVT and LVT to SLVT. The kit's flavors of a cell share their
-# footprint and pins, so no wire changes. Rounds repeat until no endpoint is under the margin, a round
-# swaps nothing, or VT_SWAP_ROUNDS have run. SLVT stays under VT_SLVT_SHARE of the standard cells.
-# A cell with a pin whose hold slack, at the corners loaded, is under VT_HOLD_GUARD ps keeps its
-# threshold voltage, since a faster cell there would only send hold repair to pad the path again.
-#
-#   VT_SWAP_MARGIN   ps of setup slack to reach
-#   VT_SWAP_ROUNDS   most rounds
-#   VT_SLVT_SHARE    largest share of SLVT cells, 0 to 1
-#   VT_SWAP_PATHS    most endpoints a round
-#   VT_HOLD_GUARD    least hold slack at a cell's pins for a swap, ps
-#   keep_clock       1 leaves every cell of the clock network as it is: clock gates and the cells that
-#                    drive a clock net. The ECO sets it, since the top's clock tree is frozen there.
 
 proc vt_flavor {master_name} {
   if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem flavor]} {
