@@ -897,13 +897,26 @@ flip-flop: the CONTROL bit with its write decode and read-back beside the
 register block, the port decode beside the queue's output stage, a flag
 test beside each head record's registers, and the decision gates in the
 spare area. On the release 1.2 base at 0.909 ns, the cells of the paths that
-the new logic made late then move to faster threshold voltages, which adds
-and moves no cell and leaves the clock network alone, and repair on the
-routed wires adds one buffer: the ECO adds 67 cells, removes 3 and moves 1,
-against the limit of 300 added or moved (release 1.1 at 1.0 ns: 124 added,
-71 moved). ``eco/README.rst`` gives
-the steps and figures, and ``runs/signoff/cib_eco.txt`` the frozen check's
+the new logic made late then move to faster threshold voltages, leaving the
+clock network alone, and repair on the routed wires adds one buffer. A swap
+adds and moves no cell, and the frozen check counts it as a resized cell.
+The limit of 300 counts cells added or moved, so resized cells do not count
+against it. The frozen check of each release's ECO sign-off gave these
 counts.
+
+=============================  =====  =======  =======  =====  ==============
+Release                        Added  Removed  Resized  Moved  Added or moved
+=============================  =====  =======  =======  =====  ==============
+1.0 (c520490), 1.0 ns          78     8        14       3      81
+1.1 (7d696e7), 1.0 ns          124    6        102      71     195
+1.2 (0c73f5a), 0.909 ns        67     3        2,463    1      68
+=============================  =====  =======  =======  =====  ==============
+
+Most of release 1.2's resized cells are threshold swaps, since its ECO top
+has 1,832 more SLVT cells than the base. ``eco/README.rst`` gives the steps
+and the figures of the ECO's own log, ``runs/signoff/cib_eco.txt`` the
+sign-off's for release 1.2, and run records 008 and 010 those of the
+earlier releases.
 
 
 Verification plan
