@@ -22,3 +22,10 @@ proc eco_repair {setup_margin hold_margin rcx_rules} {
   puts "Router markers left after repair: $left"
   return $left
 }
+
+# Ask the router to keep the given nets on a range of layers
+proc eco_route_layers {nets layers} {
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $layers [get_nets [lmap net $nets {$net getName}]]
+  }
+}

@@ -68,3 +68,11 @@ check-tools:
 	@echo "Tools and kit found: $(REQUIRED_TOOLS)"
 
 .PHONY: check-tools
+
+# Synthesize an ECO's cones on the spare functions alone: top, source, SDC, functions, netlist
+define synthesize_cones
+mkdir -p $(dir $(5))
+CONES_TOP='$(1)' CONES_RTL='$(2)' CONES_SDC='$(3)' CONES_FUNCTIONS='$(4)' CONES_NETLIST='$(5)' \
+PLATFORM_DIR='$(PLATFORM_DIR)' $(SYNTHESIS_TOOL) tools/eco_cones.tcl 2>&1 | tee $(5).log; \
+test $${PIPESTATUS[0]} -eq 0
+endef
