@@ -97,7 +97,8 @@ $(TOP)/constraints.sdc: $(TOP_SDC) $(PERIOD_FILE)
 # Hand each level's netlist and constraints to the layout flow. The flow does not track its
 # settings or the scripts that its hooks source, so a change in them starts it again.
 SOURCED_cib_lane := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_rows.tcl flow/scripts/pin_tracks.tcl
-SOURCED_cib := $(SOURCED_cib_lane) flow/scripts/top_plan.tcl flow/scripts/top_macros.tcl
+SOURCED_cib := $(SOURCED_cib_lane) flow/scripts/top_plan.tcl flow/scripts/top_macros.tcl flow/scripts/top_spares.tcl \
+  flow/scripts/top_place_edits.tcl flow/scripts/spare_hold.tcl
 
 define layout_inputs
 $(1)/1_2_yosys.v: $(2)/synth/$(3).v flow/$(3)/config.mk $(SOURCED_$(3))
@@ -124,7 +125,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.
 
 # Clock tree, routing and finishing. Each stage starts from the database that the stage
 # before saved, and runs again when its own settings or scripts change.
-CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout_session.tcl tools/layout_commands.tcl
 
 define layout_stages
 $(1)/4_cts.odb: $(1)/3_place.odb flow/$(3)/cts.mk $(CTS_SCRIPTS) $(4)

@@ -46,7 +46,7 @@ export LOOP_RESERVE = 100
 # Placement, with the scan chains stitched once the cells have places. The lanes' own
 # chains pass from the top's ports to the lane pins in the netlist.
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_edits.tcl
 export SCAN_CHAIN_PORTS = clk 16 12 lite_clk 28 1
 export SCAN_EXCLUDE = *_sync.stage*
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
@@ -55,6 +55,22 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_LEVELS = BUFx4_ASAP7_75t_R 8 BUFx12_ASAP7_75t_R 40 BUFx16f_ASAP7_75t_R 120
 export SCAN_ENABLE_ROOT = BUFx16f_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 24
+
+# Spare cells for a metal-only ECO, in clusters beside the decision gates, each lane's head record
+# flags and the register block, and on a grid over the band (doc/specification.rst, Spare cells).
+# Each cluster's inputs share one tie cell, and its flop joins a clk scan chain.
+export SPARE_FULL_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 1 HB1xp67 1
+export SPARE_SMALL_MIX = NAND2x1 2 NOR2x1 2 INVx2 1 AOI22x1 1 OAI21x1 1 XOR2x1 1 BUFx2 1 HB1xp67 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_CLOCK = clk
+export SPARE_FLAG_BITS = 112 113
+export SPARE_DENSE_STEP = 3.0
+export SPARE_ROW_WIDTH = 2.7
+export SPARE_GRID_PITCH = 16.0 27.0
+export SPARE_GRID_SPAN = 117.0 117.0
+export SPARE_GRID_RADIUS = 3.0
+export SPARE_GRID_CELLS = 20
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_hold.tcl
 
 # Later stages
 include $(dir $(DESIGN_CONFIG))cts.mk

@@ -6,7 +6,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(WORK_HOME)/constraints.sdc
 # Keep register clock edges under the 60 ps that sign-off allows at the typical corner. A leaf
 # cluster narrower than a FIFO column (8.36 um) cannot hold registers on both sides of it.
-export CTS_ARGS = -max_skew 25 -max_sink_slew 50 -sink_clustering_max_diameter 8
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SINK_SLEW = 50
+export CTS_CLUSTER_DIAMETER = 8
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

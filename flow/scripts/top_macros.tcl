@@ -260,17 +260,3 @@ dict for {pair registers} $pair_registers {
   }
   hold_in_region "crossbar_pair_$pair" $registers $lane_right $low [expr {$lane_right + $::lane_gap}] $high
 }
-
-# Keep a spare area free beside the read engine, just south of the queue region, between the queue's
-# output stage and the decision logic, so that the gates of a later ECO in the loop have sites near both.
-# It stands 10.86 um east of the lanes, clear of the tap column at 127 um, since a hard blockage over
-# a tap cell stops detailed placement.
-set spare_width 8.0
-set spare_height 5.4
-set spare_left [expr {$left + 10.86}]
-set spare_top [expr {$bottom - 1.08}]
-set spare [odb::dbBlockage_create $block [expr {round($spare_left * $dbu)}] \
-  [expr {round(($spare_top - $spare_height) * $dbu)}] [expr {round(($spare_left + $spare_width) * $dbu)}] \
-  [expr {round($spare_top * $dbu)}]]
-utl::info FLW 926 [format "Spare area of %.1f x %.1f um from (%.1f, %.1f)" $spare_width $spare_height \
-  $spare_left [expr {$spare_top - $spare_height}]]

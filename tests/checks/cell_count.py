@@ -16,6 +16,7 @@ CLASSES = [
     ("scan", "scan buffers"),
     ("clock_buffers", "clock tree buffers"),
     ("clock_gates", "clock gates"),
+    ("spares", "spare cells"),
     ("taps", "tap cells"),
     ("fill", "fill and decap"),
     ("macros", "macros"),
@@ -26,14 +27,15 @@ SUMS = {
     "buffers": ("buffers", ["hold", "port", "repair", "scan"]),
     "clock": ("clock cells", ["clock_buffers", "clock_gates"]),
     "standard": ("standard cells, without taps",
-                 ["flops", "gates", "ties", "hold", "port", "repair", "scan", "clock_buffers", "clock_gates"]),
+                 ["flops", "gates", "ties", "hold", "port", "repair", "scan", "clock_buffers", "clock_gates",
+                  "spares"]),
     "with_taps": ("standard cells, with taps",
                   ["flops", "gates", "ties", "hold", "port", "repair", "scan", "clock_buffers", "clock_gates",
-                   "taps"]),
+                   "spares", "taps"]),
     "all": ("all components", [key for key, _ in CLASSES]),
 }
 ROWS = ["flops", "gates", "logic", "ties", "hold", "port", "repair", "scan", "buffers", "clock_buffers",
-        "clock_gates", "clock", "standard", "taps", "with_taps", "fill", "macros", "partitions", "all"]
+        "clock_gates", "clock", "spares", "standard", "taps", "with_taps", "fill", "macros", "partitions", "all"]
 
 # Master families of the cell library, after the threshold suffix and drive strength
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
@@ -50,6 +52,9 @@ HOLD_BUFFER = re.compile(r"^hold\d+$")
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|split|wire|max_cap|max_length)\d+$")
 SCAN_BUFFER = re.compile(r"^(scan_enable_\d+_\d+|scan_enable_root|scan_in_buffer_\d+|scan_out_buffer_\d+)$")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload\d)")
+
+# Spare cells that the layout flow adds, with their tie cells, whether an ECO uses them or not
+SPARE = re.compile(r"^spare_[a-z0-9]+_[a-z0-9_]+$")
 
 
 class CountError(Exception):
@@ -190,6 +195,8 @@ def classify(name, master, cell, partitions, clock_pins):
     family = KIT_SUFFIX.sub("", master)
     if lef_class.startswith("BLOCK"):
         return "macros"
+    if SPARE.match(name):
+        return "spares"
     if lef_class == "CORE WELLTAP":
         return "taps"
     if lef_class == "CORE SPACER":
@@ -314,7 +321,8 @@ def main():
     report += [
         "",
         f"The columns of all levels hold {', '.join(expansions)}, each partition counted by its own cells.",
-        "Standard cells are the logic cells, tie cells, buffers and clock cells. Taps, fill and decap are not.",
+        "Standard cells are the logic cells, tie cells, buffers, clock cells and spare cells. Taps, fill and",
+        "decap are not. Spare cells are those named spare_, with their tie cells, used by an ECO or not.",
         "Clock tree buffers are the buffers and inverters named clkbuf_ or clkload, or driving a clock net.",
         "Clock gates are the ICG cells. Buffers are named hold, input or output, rebuffer, load_slew, split,",
         "wire, max_cap or max_length, scan_enable, scan_in_buffer or scan_out_buffer. Other inverters are",
