@@ -26,26 +26,30 @@ $(ECO)/synth/cib.v: $(ECO_SOURCE)/patched $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS
 	$(call synthesize,cib,$(ECO)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
 	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane)
 
-# The ECO's repair is timed at SS and FF. Its hold margin is small, since the repair pads every end that
-# meets hold by less than the margin, and each hold buffer counts against the 300 cells.
-ECO_HOLD_MARGIN := -0.001
+# The rule's changed cones, synthesized on the functions of the spare cells alone (the hold delay
+# cell is kept for repair)
+SPARE_MIXES := $(shell sed -n 's/^export SPARE_[A-Z]*_MIX = //p' flow/cib/config.mk)
+CONES_FUNCTIONS := $(filter-out HB% 0 1 2 3 4 5 6 7 8 9,$(sort $(SPARE_MIXES)))
+ECO_CONES := $(ECO)/cones/cib_discard_cones.v
 
-# The ECO itself: a netlist, placement and routing edit of the routed base top, whose clock tree,
-# pins and outline stay. The flow's finishing stage then fills it and writes its GDS.
+$(ECO_CONES): eco/discard_cones.sv eco/discard_cones.sdc tools/eco_cones.tcl tools/tools.mk flow/cib/config.mk
+	$(call synthesize_cones,cib_discard_cones,eco/discard_cones.sv,eco/discard_cones.sdc,$(CONES_FUNCTIONS),$@)
+
+# The ECO itself: a metal-only edit of the routed base top, which binds the cones' gates to spare cells
+# and routes the nets that it changed. The flow's finishing stage then writes its GDS.
+# A late gate takes an SLVT spare unless another spare is nearer by more than ECO_VT_REACH um.
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M4 DETAILED_ROUTE_END_ITERATION=40 ECO_VT_SWAP_TCL=$(abspath flow/scripts/vt_swap.tcl) ECO_SLVT_SHARE=0.20 ECO_HOLD_GUARD=8 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 \
-  FILL_CELLS="$(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
-  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))"
+  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=40 ECO_BUFFER_REACH=15 ECO_LONG_LAYERS=M5-M7
 
 eco: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP)/scan_chains.txt eco/discard.tcl eco/eco.mk \
-  flow/scripts/vt_swap.tcl
+$(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP)/scan_chains.txt $(ECO_CONES) eco/discard.tcl eco/eco.mk
 	mkdir -p $(@D)
 	$(call layout_script,eco/discard.tcl,$(ECO)/eco.log,$(ECO_VARIABLES) ECO_START_DB=$< ECO_DB=$@ \
-	  ECO_CHAINS_IN=$(TOP)/scan_chains.txt ECO_CHAINS_OUT=$(ECO)/scan_chains.txt ECO_FIGURES=$(ECO)/eco_figures.txt ECO_DRC_REPORT=$(ECO)/eco_drc.rpt ECO_ROUTE_TCL=$(abspath tools/eco_route.tcl) \
-	  ECO_LIBS="$(call top_libs,slow)" ECO_FAST_LIBS="$(call top_libs,fast)" ECO_SDC=$(TOP_SDC) \
-	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	  ECO_CHAINS_IN=$(TOP)/scan_chains.txt ECO_CHAINS_OUT=$(ECO)/scan_chains.txt ECO_FIGURES=$(ECO)/eco_figures.txt \
+	  ECO_BINDING=$(ECO)/eco_binding.txt ECO_CONES=$(ECO_CONES) ECO_DRC_REPORT=$(ECO)/eco_drc.rpt \
+	  ECO_ROUTE_TCL=$(abspath tools/eco_route.tcl) ECO_LIBS="$(call top_libs,slow)" ECO_FAST_LIBS="$(call top_libs,fast)" \
+	  ECO_SDC=$(TOP_SDC))
 	cp $(TOP_SDC) $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/cib/finish.mk

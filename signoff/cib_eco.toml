@@ -8,12 +8,11 @@ synth = "build/cib_eco/synth/cib.v"
 def = "build/cib_eco/final/cib.def"
 gds = "build/cib_eco/final/cib.gds"
 
-# The ECO edits the routed base top: its clock tree, pins, pin order and outline stay
+# The ECO is a metal-only edit of the routed base top: its cells stay the same cells in the same
+# places, fill included, and its clock tree, pins, pin order and outline stay as well
 [frozen]
 start = "build/cib/final/cib.def"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_control.u_registers.discard_enable", "u_read_engine.hold_set*"]
-reason = "the ECO adds the CONTROL bit 8 register as a new sink of an existing clk leaf and removes the read engine's hold register, whose output the new logic replaces"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
 # The ECO's size: new and moved cells of the top
 [[goal]]
