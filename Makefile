@@ -208,6 +208,15 @@ $(TOP)/report_classes.txt: $(TOP_RESULTS)/6_final.odb $(TOP)/constraints.sdc flo
 	$(call layout_script,flow/scripts/report_classes.tcl,$@,REPORT_DB=$< REPORT_SDC=$(TOP)/constraints.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(call top_libs,slow)" REPORT_PARASITICS=extract)
 
+# Spare cells of each revision: count, area, leakage and the clock power of the spare flops at the
+# typical corner, as the power check takes it
+define spare_report
+$(1)/report_spares.txt: $(2)/6_final.odb $(TOP)/constraints.sdc flow/scripts/report_spares.tcl
+	$$(call layout_script,flow/scripts/report_spares.tcl,$(1)/report_spares.log,REPORT_DB=$(2)/6_final.odb \
+	  REPORT_SDC=$(TOP)/constraints.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$$(call top_libs,typical)" \
+	  REPORT_FILE=$$@ REPORT_CLOCK=clk REPORT_VOLTS=0.7)
+endef
+
 # Stage DEF and pictures
 %.def: %.odb flow/scripts/write_def.tcl
 	$(call layout_script,flow/scripts/write_def.tcl,$*.def.log,STAGE_DB=$< STAGE_DEF=$@)
@@ -242,6 +251,11 @@ clean-top:
 	rm -rf $(TOP)
 
 include eco/eco.mk
+$(eval $(call spare_report,$(TOP),$(TOP_RESULTS)))
+$(eval $(call spare_report,$(ECO),$(ECO_RESULTS)))
+
+.PHONY: report-spares
+report-spares: $(TOP)/report_spares.txt $(ECO)/report_spares.txt
 include tests/lockstep/lockstep.mk
 include tests/checks.mk
 include model/model.mk

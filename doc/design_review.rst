@@ -302,13 +302,15 @@ margin was wrong, or a rare sequence misbehaves.
        layout script sources from ``LAYOUT_COMMANDS_TCL``. They run the
        same commands at the same points of the flow. The messages are in
        the log excerpts of ``tools/README.rst``, and the run record speaks
-       of synthesis and the router's repair. Still open: ``CTS_ARGS`` in
-       ``flow/*/cts.mk`` gives the router's own ``-max_skew`` and
-       ``-max_sink_slew``, and a comment in ``flow/cib/config.mk`` names
-       one of its messages.
+       of synthesis and the router's repair. The clock tree limits are
+       settings of each level (``CTS_MAX_SKEW``, ``CTS_MAX_SINK_SLEW``,
+       ``CTS_CLUSTER_DIAMETER`` in ``flow/*/cts.mk``), and
+       ``tools/layout_session.tcl`` builds the clock tree builder's options
+       from them. No comment outside ``tools/`` names a message of the
+       tools.
      - The list of commands and options checked against OpenROAD 26Q2's
-       help in ``tools/README.rst``. No layout has been rebuilt with the
-       change.
+       help in ``tools/README.rst``. The lane rebuilt with the moved clock
+       tree options gave the same final DEF, byte for byte, as release 1.2.
    * - DR-29
      - minor
      - Four scripts new in release 1.2 (``vt_swap.tcl``, ``hold_trim.tcl``,

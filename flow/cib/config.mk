@@ -12,7 +12,8 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # SLVT is for timing repair alone, which swaps the cells of late paths to it (the paths of the decision
 # loop, the order queue, the register block and the egress stages are over 90% cell delay at 0.909 ns,
 # run record 011); the layout target check (tests/checks/layout_targets.tcl) bounds its share at 25% of the cells.
-# The platform adds SLVT fill and decap cells, which the gaps beside SLVT cells need (DPL-0050).
+# The platform adds SLVT fill and decap cells, which the gaps beside SLVT cells need, since detailed
+# placement found no other fill cell that fits there (run record 011).
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_VIEWS)/cib_lane.lef
@@ -61,6 +62,9 @@ export SCAN_ENABLE_FANOUT = 24
 # Each cluster's inputs share one tie cell, and its flop joins a clk scan chain.
 export SPARE_FULL_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 1 HB1xp67 1
 export SPARE_SMALL_MIX = NAND2x1 2 NOR2x1 2 INVx2 1 AOI22x1 1 OAI21x1 1 XOR2x1 1 BUFx2 1 HB1xp67 1
+# Each lane's flag tests drive wires of up to 230 um to the decision gates, and a NAND2x1 alone took
+# 215 ps over that at SS, so the head record clusters carry three BUFx4
+export SPARE_HEAD_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 3 HB1xp67 1
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L
 export SPARE_CLOCK = clk
 export SPARE_FLAG_BITS = 112 113

@@ -81,7 +81,7 @@ set decision_x [expr {$sum_x / [llength $decision_gates]}]
 set decision_y [expr {$sum_y / [llength $decision_gates]}]
 set step $::env(SPARE_DENSE_STEP)
 set index 0
-foreach {offset_x offset_y vt} [list -$step 0 SL $step 0 SL -$step $step L $step $step L] {
+foreach {offset_x offset_y vt} [list -$step 0 SL $step 0 SL -$step $step SL $step $step SL] {
   lappend clusters [list decision_$index [expr {$decision_x + $offset_x}] [expr {$decision_y + $offset_y}] \
     $::env(SPARE_FULL_MIX) $vt]
   incr index
@@ -95,7 +95,7 @@ foreach lane {0 1 2 3} {
     }
   }
   lassign [mean_place $prefixes] x y
-  lappend clusters [list head_lane$lane $x $y $::env(SPARE_SMALL_MIX) SL]
+  lappend clusters [list head_lane$lane $x $y $::env(SPARE_HEAD_MIX) SL]
 }
 
 lassign [mean_place u_control.u_registers.] registers_x registers_y
