@@ -313,15 +313,17 @@ runs-pictures: final-lane final-top flow/scripts/picture.tcl flow/scripts/pictur
 	  PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)" PICTURE_DEF=$(TOP)/final/cib.def \
 	  PICTURE_PNG=runs/cib_final.png)
 
-# The ECO top, and a window of both revisions around the spare area and the queue's output stage
-ECO_WINDOW := 100 140 145 185
+# The ECO top, both revisions' spare cells, and a window of the ECO around the decision clusters
+ECO_WINDOW := 97 230 132 265
 runs-pictures-eco: final-eco final-top flow/scripts/picture.tcl flow/scripts/picture_units.tcl
 	$(call picture,flow/scripts/picture.tcl,$(ECO)/small_picture.log,PICTURE_PIXELS=700 \
 	  PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)" PICTURE_DEF=$(ECO)/final/cib.def \
 	  PICTURE_PNG=runs/cib_eco_final.png)
-	$(foreach revision,$(TOP):base $(ECO):eco,$(call picture,flow/scripts/picture.tcl,$(word 1,$(subst :, ,$(revision)))/window.log,\
-	  PICTURE_PIXELS=600 PICTURE_AREA="$(ECO_WINDOW)" PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) \
-	  $(abspath $(LANE_VIEWS)/cib_lane.lef)" PICTURE_DEF=$(word 1,$(subst :, ,$(revision)))/final/cib.def \
-	  PICTURE_PNG=runs/spare_area_$(word 2,$(subst :, ,$(revision))).png) &&) true
+	$(foreach revision,$(TOP):base $(ECO):eco,$(call picture,flow/scripts/picture.tcl,$(word 1,$(subst :, ,$(revision)))/spares_picture.log,\
+	  PICTURE_PIXELS=1000 PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)" \
+	  PICTURE_DEF=$(word 1,$(subst :, ,$(revision)))/final/cib.def PICTURE_PNG=runs/spares_$(word 2,$(subst :, ,$(revision))).png) &&) true
+	$(call picture,flow/scripts/picture.tcl,$(ECO)/window.log,PICTURE_PIXELS=600 PICTURE_AREA="$(ECO_WINDOW)" \
+	  PICTURE_LEFS="$(CELL_LEFS) $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef)" PICTURE_DEF=$(ECO)/final/cib.def \
+	  PICTURE_PNG=runs/spares_decision_eco.png)
 
 .PHONY: runs-pictures runs-pictures-eco

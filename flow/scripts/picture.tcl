@@ -72,9 +72,11 @@ if {$top_level} {
     u_control "control" 0 #00ff00
     lane "lanes" 7 #6b69c1
     other "other" "" #a0a0a0
+    spare "spare cells" 12 #ffc0cb
+    spare_in_use "spare cells in use" 8 #ffa500
   }
   set neutral {clock port scan none}
-  foreach kind [concat $units lane other $neutral] {
+  foreach kind [concat $units lane other spare spare_in_use $neutral] {
     set cells($kind) 0
     set area($kind) 0.0
   }
@@ -86,23 +88,26 @@ if {$top_level} {
     if {$kind in $neutral} {
       lappend kinds other
     }
+    if {$kind eq "spare_in_use"} {
+      lappend kinds spare
+    }
     foreach kind $kinds {
       incr cells($kind)
       set area($kind) [expr {$area($kind) + $cell_area}]
     }
   }
   set own_area 0.0
-  foreach kind [concat $units other] {
+  foreach kind [concat $units other spare] {
     set own_area [expr {$own_area + $area($kind)}]
   }
-  foreach kind [concat $units other $neutral] {
+  foreach kind [concat $units other spare spare_in_use $neutral] {
     set area_share($kind) [format "%.1f %%" [expr {100.0 * $area($kind) / $own_area}]]
   }
   set area_share(lane) ""
 
-  # Report the units, then the parts of the rest
+  # Report the units, then the parts of the rest and the spare cells
   puts [format "%-16s %8s %12s %7s" unit cells "area (um2)" share]
-  foreach kind [concat $units other $neutral lane] {
+  foreach kind [concat $units other $neutral spare spare_in_use lane] {
     puts [format "%-16s %8d %12.1f %7s" $kind $cells($kind) $area($kind) $area_share($kind)]
   }
 
@@ -116,14 +121,17 @@ if {$top_level} {
   set line [expr {1.9 * $size * $resolution}]
   set key_left [expr {$right + $size * $resolution}]
   set y [expr {$top - 2 * $line}]
-  key_label 15.5 $y "right center" #c0c0c0 cells
-  key_label 21.5 $y "right center" #c0c0c0 area
+  key_label 17.5 $y "right center" #c0c0c0 cells
+  key_label 23.5 $y "right center" #c0c0c0 area
   foreach {kind text group color} $keys {
+    if {[string match spare* $kind] && $cells($kind) == 0} {
+      continue
+    }
     set y [expr {$y - $line}]
     key_label 0 $y "left center" $color "\u25a0"
     key_label 1.5 $y "left center" #ffffff $text
-    key_label 15.5 $y "right center" #ffffff [regsub -all {\d(?=(\d{3})+$)} $cells($kind) {&,}]
-    key_label 21.5 $y "right center" #ffffff $area_share($kind)
+    key_label 17.5 $y "right center" #ffffff [regsub -all {\d(?=(\d{3})+$)} $cells($kind) {&,}]
+    key_label 23.5 $y "right center" #ffffff $area_share($kind)
   }
 
   # Clear the strip of cells where a window leaves die to its right
@@ -134,18 +142,57 @@ if {$top_level} {
       }
     }
   }
-  set right [expr {$right + 24.5 * $size * $resolution}]
+  set right [expr {$right + 26.5 * $size * $resolution}]
 
-  # Highlight the cells of each unit and the lanes
+  # Highlight the cells of each unit, the lanes and the spare cells
   foreach {kind text group color} $keys {
     if {$group ne ""} {
       set group_of($kind) $group
     }
+    set color_of($kind) $color
   }
   foreach inst [$block getInsts] {
     set kind $cell_unit([$inst getId])
     if {[info exists group_of($kind)]} {
       lappend highlights [$inst getName] $group_of($kind)
+    }
+  }
+
+  # Outline each spare cluster, whose cells share a name up to their function and number
+  foreach inst [$block getInsts] {
+    if {![string match spare* $cell_unit([$inst getId])]
+        || ![regexp {^spare_(.+)_(tie|flop|[a-z0-9]+_[0-9]+)$} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[info exists cluster_box($cluster)]} {
+      lassign $cluster_box($cluster) x0 y0 x1 y1
+      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    set cluster_box($cluster) $corners
+  }
+
+  # Box each spare cluster that would be only a few pixels wide
+  foreach cluster [lsort [array names cluster_box]] {
+    lassign $cluster_box($cluster) x0 y0 x1 y1
+    set extent [expr {max($x1 - $x0, $y1 - $y0) / $dbu / $resolution}]
+    if {$extent < 40} {
+      lappend labels [list -position [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -anchor center -color $color_of(spare) -size [expr {round($extent) + 14}] "\u25a1"]
+    }
+  }
+
+  # Dot every spare cell, those in use last so that they show over the free ones
+  foreach kind {spare spare_in_use} {
+    foreach inst [$block getInsts] {
+      if {$cell_unit([$inst getId]) eq $kind} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend labels [list -position [list $x $y] -anchor center -color $color_of($kind) -size 6 "\u25a0"]
+      }
     }
   }
 }

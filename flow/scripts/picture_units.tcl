@@ -17,7 +17,7 @@ foreach net [$block getNets] {
   set clock_net([$net getId]) $clock
 }
 
-# Sort cells into lanes, named unit cells, fixed neutral cells and the rest
+# Sort cells into lanes, named unit cells, fixed neutral cells, spare cells and the rest
 array unset cell_unit
 set open {}
 foreach inst [$block getInsts] {
@@ -38,6 +38,19 @@ foreach inst [$block getInsts] {
   }
   if {[string match scan_* $name]} {
     set cell_unit($id) scan
+    continue
+  }
+
+  # Take a spare cell as in use once an input other than clock and scan has left its tie net
+  if {[string match spare_* $name]} {
+    set cell_unit($id) spare
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && $net ne "NULL"
+          && ![string match spare_*_low [$net getName]]} {
+        set cell_unit($id) spare_in_use
+      }
+    }
     continue
   }
 
