@@ -79,11 +79,12 @@ synth-top: $(TOP)/synth/cib.v
 # (flow/cib/config.mk), so that the loop's logic is built for the time that it really has: without it,
 # at 0.909 ns, synthesis left a ripple of six FAx1 carries (330 ps) in the loop (run record 011).
 TOP_LOOP_RESERVE := $(shell sed -n 's/^export LOOP_RESERVE = //p' flow/cib/config.mk)
+TOP_DISCARD_RESERVE := $(shell sed -n 's/^export DISCARD_RESERVE = //p' flow/cib/config.mk)
 
 $(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk \
   flow/cib/config.mk
 	$(call synthesize,cib,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
-	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane,LOOP_RESERVE='$(TOP_LOOP_RESERVE)')
+	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane,LOOP_RESERVE='$(TOP_LOOP_RESERVE)' DISCARD_RESERVE='$(TOP_DISCARD_RESERVE)')
 
 # Top floorplan and placement
 place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc abstract-lane

@@ -90,11 +90,12 @@ if {$loop_reserve > 0} {
   }
   set_clock_uncertainty -setup [expr {30 + $loop_reserve}] $loop_clock_pins
 
-  # Close the paths that the discard and hold registers launch earlier still: the ECO puts the port decode
-  # and flag tests between the queue's output stage and the loop in their place, about 250 ps later.
+  # Close the paths that the discard and hold registers launch earlier still: the metal-only ECO puts its
+  # cones, with the head records' flags from up to 230 um away, in front of them. The ECO's loop met
+  # 0.909 ns on a base closed 330 ps early, and missed by 94 ps on one closed 250 ps early (run record 013).
   set discard_launch [concat [registers_matching $all_register_cells u_read_engine.discard_set*] \
     [registers_matching $all_register_cells u_read_engine.hold_set*]]
-  set_max_delay [expr {$clk_period - 30 - [sdc_setting DISCARD_RESERVE 250]}] -from $discard_launch
+  set_max_delay [expr {$clk_period - 30 - [sdc_setting DISCARD_RESERVE 330]}] -from $discard_launch
 }
 
 # Port groups

@@ -624,6 +624,43 @@ if {$violations > 0} {
   utl::error ECO 13 "$violations routing violations are left, see $drc_report."
 }
 
+# Mend hold with spare delay cells: each end that misses hold by more than ECO_HOLD_MARGIN ps gets the
+# nearest free delay cell in front of it, and the router takes the new nets. Nothing else pads hold.
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] \
+    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    lappend misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] / 1e-12}]]
+  }
+  if {[llength $misses] == 0} {
+    break
+  }
+  eco_route_open
+  foreach miss $misses {
+    lassign $miss full slack
+    set inst [$block findInst [file dirname $full]]
+    if {$inst eq "NULL"} {
+      utl::error ECO 15 "Hold miss at $full, which is no instance pin."
+    }
+    set iterm [$inst findITerm [file tail $full]]
+    set delay [take_spare HB1xp67 [center $inst] 0]
+    set padded [odb::dbNet_create $block "eco_hold_$hold_cells"]
+    join_net [$delay findITerm A] [$iterm getNet]
+    join_net [$delay findITerm Y] $padded
+    join_net $iterm $padded
+    lappend report [list "hold $full" HB1xp67 [$delay getName] [[$delay getMaster] getName] \
+      [expr {[distance [center $delay] [center $inst]] / double($dbu)}] 0]
+    puts [format "Hold %.2f ps at %s: %s in front" $slack $full [$delay getName]]
+    incr hold_cells
+  }
+  set violations [eco_route_finish $drc_report]
+  if {$violations > 0} {
+    write_db $::env(ECO_DB).failed
+    utl::error ECO 16 "$violations routing violations are left after hold repair, see $drc_report."
+  }
+}
+
 # Report the binding: each cone gate, its spare and the distance from the mean of its pins
 set binding [open $::env(ECO_BINDING) w]
 puts $binding [format "%-8s %-10s %-36s %-22s %9s  %s" gate function spare master "distance" loop]
@@ -692,6 +729,7 @@ foreach {label key} {"cells added" added "cells removed" removed "cells resized"
   puts "ECO $label: [dict get $counts $key]"
 }
 foreach {label value} [list "cone gates bound to spares" [dict size $bound] "spare flops used" 1 \
+  "spare buffers on long nets" [llength $buffered] "spare delay cells for hold" $hold_cells \
   "nets edited" [dict size $edited_nets] "nets rerouted" $rerouted \
   "layers with changed wiring" [lsort [dict keys $layers]]] {
   puts $figures "$label: $value"

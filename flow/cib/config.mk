@@ -41,8 +41,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Close the decision loop with 100 ps to spare for the discard ECO (constraints/cib.sdc)
+# Close the decision loop with 100 ps to spare for the discard ECO, and the paths from the discard and
+# hold registers 330 ps early, since the ECO puts its cones in front of them (constraints/cib.sdc)
 export LOOP_RESERVE = 100
+export DISCARD_RESERVE = 330
 
 # Placement, with the scan chains stitched once the cells have places. The lanes' own
 # chains pass from the top's ports to the lane pins in the netlist.
