@@ -569,7 +569,9 @@ dict for {name spare} $bound {
   }
   set point [center $spare]
   set choice ""
-  foreach function {BUFx4 BUFx2} {
+  set strength 0
+  foreach function {BUFx12f BUFx4 BUFx2} {
+    incr strength
     if {![dict exists $free $function]} {
       continue
     }
@@ -579,7 +581,7 @@ dict for {name spare} $bound {
         continue
       }
       set fast [expr {[dict exists $late $name] && [string match *_SL [[$candidate getMaster] getName]]}]
-      set rank [list [expr {!$fast}] [expr {$function ne "BUFx4"}] $gap]
+      set rank [list [expr {!$fast}] $strength $gap]
       if {$choice eq "" || [rank_before $rank $best_rank]} {
         set choice [list $function $candidate]
         set best_rank $rank

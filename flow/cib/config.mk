@@ -64,9 +64,10 @@ export SCAN_ENABLE_FANOUT = 24
 # Each cluster's inputs share one tie cell, and its flop joins a clk scan chain.
 export SPARE_FULL_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 1 HB1xp67 1
 export SPARE_SMALL_MIX = NAND2x1 2 NOR2x1 2 INVx2 1 AOI22x1 1 OAI21x1 1 XOR2x1 1 BUFx2 1 HB1xp67 1
-# Each lane's flag tests drive wires of up to 230 um to the decision gates, and a NAND2x1 alone took
-# 215 ps over that at SS, so the head record clusters carry three BUFx4
-export SPARE_HEAD_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 3 HB1xp67 1
+# Each lane's flag tests drive wires of up to 230 um to the decision gates. A NAND2x1 alone took 215 ps
+# over that at SS, and a BUFx4 left a 0.35 ns edge at the far end, over the 0.32 ns limit, so the head
+# record clusters carry three BUFx12f
+export SPARE_HEAD_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 BUFx12f 3 HB1xp67 1
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L
 export SPARE_CLOCK = clk
 export SPARE_FLAG_BITS = 112 113
