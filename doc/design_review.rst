@@ -11,7 +11,10 @@ review and DR-14 to DR-17 from a second review of the revised plan. DR-18 to
 DR-23 come from a read of the implementation after the base revision's first
 sign-off, and changed the constraints, the flow and the RTL of the read
 engine. DR-27 comes from a read of release 1.1's flow and specification,
-and DR-28 to DR-30 from a read of release 1.2.
+and DR-28 to DR-30 from a read of release 1.2. DR-31 to DR-43 come from a
+review of the spare cell plan and the metal-only ECO method of release 1.3,
+made from the requirements and the specification's sections "Spare cells"
+and "The discard ECO" alone.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -336,3 +339,140 @@ margin was wrong, or a rare sequence misbehaves.
        and moved) for releases 1.0, 1.1 and 1.2.
      - The frozen check of each release's ``cib_eco`` sign-off
        (``runs/signoff/cib_eco.txt``, run records 008, 010 and 012)
+   * - DR-31
+     - serious
+     - The base's loop margin of 100 ps is measured over the loop's
+       registers, but the metal-only ECO puts its cones (a flag test, a wire
+       of up to 230 um, the lane select and the AND with ``discard_set``) in
+       front of the paths that start at ``discard_set`` and ``hold_set``.
+       A base could meet its margin and leave the ECO short, with no
+       threshold swap to recover as in release 1.2.
+     - The base closes the paths from the two registers 330 ps early
+       (``DISCARD_RESERVE``, in synthesis and layout). With 250 ps the ECO
+       missed by 94 ps, with 400 ps the base's own loop margin fell to
+       65.6 ps. The ECO is run on every base and its loop is reported by
+       ``report_loop.tcl``.
+     - Sign-off ``slack`` of ``cib_eco``, ``make loop-margin`` on both
+       revisions (run record 013)
+   * - DR-32
+     - serious
+     - Each lane's flag tests drive up to 230 um of wire to the decision
+       gates. A ``NAND2x1`` alone took 215 ps over it at SS.
+     - Head record clusters carry three SLVT ``BUFx4``, the ECO drives each
+       new net over 40 um from a spare buffer beside its driver and routes
+       it on M6 and M7. A trial that also split the two longest wires at a
+       grid ``BUFx2`` near their middle lost 70 ps, so no repeater is used.
+     - The ECO log's list of buffered nets, sign-off ``slack`` and
+       ``electrical`` of ``cib_eco`` (run record 013)
+   * - DR-33
+     - minor
+     - The ECO's last gate drives the root of the ``discard`` tree, which a
+       flip-flop drove in the base, and the gate estimate counts eight
+       buffers on the discard net that the cones do not have.
+     - ``discard_set`` is one register whose output net has three loads in
+       the routed base. The cones' last gate is an SLVT spare beside them,
+       and the long-net rule buffers any net over 40 um. The specification
+       reconciles the estimate with the cones.
+     - ``eco_binding.txt`` of the ECO, sign-off ``electrical`` of
+       ``cib_eco``
+   * - DR-34
+     - serious
+     - The spare flip-flop that becomes CONTROL bit 8 has no reset pin, and
+       its clock leaf is not named, so the bit could be unknown after reset
+       or clocked behind a gate.
+     - The cones clear the bit synchronously on the ``clk``-domain core
+       reset, as the RTL does. Every spare flip-flop's clock pin is on the
+       ``clk`` net before the tree is built, so each hangs from an ungated
+       leaf. The register block runs on ``clk``, and ``lite_clk``'s reset
+       alone leaves the bit as it is, as the interface specification says.
+     - ECO bench runs ``reset_core`` and ``reset_lite`` on the ECO netlist
+       (sign-off ``gatesim``), the four-state check on both revisions,
+       sign-off ``equiv`` and ``rtl`` of ``cib_eco``
+   * - DR-35
+     - minor
+     - The cones take their inputs from named base registers and the read
+       data register's input. Synthesis could have removed a register that
+       the base never reads, such as ``request_data[8]``.
+     - Synthesis keeps every register of the source, and the ECO stops with
+       a named error when a register or pin that it reads is missing.
+     - The ECO stage of every ``make signoff``
+   * - DR-36
+     - minor
+     - Hold repair may use only spare delay cells and buffers, one of each a
+       cluster, and an end far from a cluster gets a wire as well as a
+       delay.
+     - Each end under 5 ps of hold slack gets the nearest free ``HB1xp67``
+       (21 in the base). The successor of ``discard_set`` in its scan
+       chain, whose input now takes the register's output straight, was
+       the one end that needed one in the trials.
+     - ECO figures (delay cells for hold), sign-off ``slack`` of
+       ``cib_eco`` at FF
+   * - DR-37
+     - minor
+     - A second change of the rule's size elsewhere may find no spare of its
+       function within reach, and the plan gave no reach.
+     - The specification gives the grid's reach (about 24 um across the
+       band and 14 um along it) and its functions. A change in another
+       place, or one that needs many ``AOI21``, ``OAI22`` or ``AO22``, takes
+       them from the dense clusters or maps them to NAND and NOR. Still
+       open: no map of each cell's distance to the nearest spare of each
+       function is made.
+     - The specification's "Spare cells" section
+   * - DR-38
+     - minor
+     - One ``TIELOx1`` holds 30 to 41 spare inputs, a used spare could have
+       an input that needs a 1, and tie cells are left without loads after
+       the ECO.
+     - The cones map every gate onto a spare function exactly, so no used
+       spare has a free input. Neither Liberty nor the constraints limit
+       fanout, and the tie nets meet the slew and capacitance limits. Tie
+       cells without loads stay in place, as the metal-only rule asks.
+     - Sign-off ``electrical`` and ``structure`` of ``cib`` and ``cib_eco``
+   * - DR-39
+     - minor
+     - The flow's later steps (repair, threshold swaps, hold trim, fill)
+       could size, move or remove spares, and the flip-flops are free of
+       ``dont_touch`` until the scan stitching.
+     - Gates, ties and tie nets are ``dont_touch`` from their insertion, the
+       flip-flops from ``spare_hold.tcl`` after detailed placement, where
+       all spares become ``FIRM``. The threshold swaps and the hold trim
+       pass over ``dont_touch`` cells.
+     - ``make report-spares`` (330 spares with the masters inserted), the
+       frozen check of ``cib_eco``
+   * - DR-40
+     - serious
+     - The base has 21 registers that the RTL lacks, and the ECO's CONTROL
+       bit lives in a register with a spare's name, so equivalence and the
+       RTL check could fail to match them.
+     - The spare flip-flops' data is tied low and their outputs feed only
+       the scan chains, so the checks see no output that depends on them
+       with ``scan_en`` at 0. The check matches the renamed register by its
+       function.
+     - Sign-off ``equiv`` and ``rtl`` of ``cib`` and ``cib_eco``
+   * - DR-41
+     - minor
+     - The ECO's new register takes a chain place, and ``discard_set``'s and
+       ``hold_set``'s outputs move to new nets, so the chains could differ
+       between revisions.
+     - The spare flip-flops were stitched with the base, and the ECO keeps
+       every chain as it is (its chain list is the base's). Each register
+       keeps its scan path.
+     - Scan shift simulation through every chain of both revisions (own
+       scripts)
+   * - DR-42
+     - minor
+     - Routing only the changed nets is not guaranteed: the router may move
+       other wires near the edit, and the frozen check counts cells alone.
+     - The ECO reports the nets that it edited and the nets whose wiring
+       changed, with the layers. Still open: the router also reroutes some
+       neighbouring nets, which the ECO reports but does not prevent.
+     - ECO figures, sign-off ``routing`` of ``cib_eco``
+   * - DR-43
+     - minor
+     - An integrator needs the spares' area, leakage and clock power, and
+       144 of them are SLVT, which leak and count against the level's 25%.
+     - ``make report-spares`` gives their count, area, leakage and the clock
+       power of the spare flip-flops at the typical corner, and the
+       specification and README give them. The layout target check counts
+       the spares in the SLVT share.
+     - ``make report-spares``, ``make layout-targets`` (run record 013)

@@ -205,13 +205,16 @@ need only a priority select. A zero-length or fully truncated packet is still
 sent as one empty read, so the packet and record streams stay in step.
 
 The loop must keep at least 10% of the period (100 ps) as slack at the slow
-corner, and spare area is left beside the read engine for the ECO. The
+corner, and spare cells stand among the decision gates for the ECO. The
 constraints name the loop's registers (the queue's output stage, the
 prefetched head records, the read pointer, beat count, free pointers and
 credits, and the discard and hold registers), and the flow closes them
 against 100 ps more setup uncertainty than sign-off uses. The paths from the
-discard and hold registers are closed 250 ps early, because the ECO puts its
-port decode and flag tests in their place. ``flow/scripts/report_loop.tcl``
+discard and hold registers are closed 330 ps early (``DISCARD_RESERVE``),
+because the metal-only ECO puts its cones in front of them, with the head
+records' flags from up to 230 um away. Releases 1.0 to 1.2 closed them 250 ps
+early, which left the metal-only ECO 94 ps short, and 400 ps took the base's
+own loop margin down to 65.6 ps (run record 013). ``flow/scripts/report_loop.tcl``
 reports the group on the routed top and fails under 100 ps. Any later
 restructuring of the loop must keep the cycle-by-cycle behavior of all ports
 (see `Lockstep comparison`_).
@@ -555,11 +558,10 @@ buffers can stand beside their registers, and no leaf cluster is wider than
 8 um. Soft blockages keep cells out of the channels between the lanes and
 out of the west channel, which holds only the ingress port buffers.
 
-Every channel of the lane column is 5.4 um wide, within the 12 um limit. A
-spare area of 8.0 x 5.4 um is kept free by a placement blockage just south
-of the queue region, 10.86 um east of the lanes and clear of the tap column
-at 127 um, between the queue's output stage and the decision logic. The ECO
-removes the blockage and places its decision gates there.
+Every channel of the lane column is 5.4 um wide, within the 12 um limit.
+Releases 1.0 to 1.2 kept a spare area of 8.0 x 5.4 um free by a placement
+blockage just south of the queue region for the ECO's decision gates. From
+release 1.3 the spare cells take its place (see `Spare cells`_).
 
 Top pins
 --------
@@ -769,6 +771,156 @@ lane's sign-off holds it to these budgets, and flat timing of the top with
 its four lanes checks the two sides together.
 
 
+Spare cells
+===========
+
+The base top holds spare cells, so that a later change of its logic can be
+made in the metal and via layers alone, on cells that the base layers already
+hold. The discard ECO is made that way (see `The discard ECO`_). The lane
+holds no spare cells, so a change inside a lane after the masks are made
+still needs new base layers.
+
+Functions
+---------
+
+The spares are the kit's plain gates at drive 1 (the inverter at 2), buffers
+at drive 2, 4 and 12, the smallest hold delay cell and the scan flip-flop of the
+base. The kit has no 2:1 mux,
+and ``AO22x1`` with an inverter on its select takes that place.
+
+=====================  ==================================================
+Function               Cells
+=====================  ==================================================
+inverter               ``INVx2``
+buffer                 ``BUFx4`` (full mix), ``BUFx12f`` (head record mix),
+                       ``BUFx2`` (small mix)
+hold delay             ``HB1xp67``
+NAND, NOR              ``NAND2x1``, ``NOR2x1``
+AOI, OAI               ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+XOR                    ``XOR2x1``
+mux                    ``AO22x1``
+flip-flop              ``SDFHx1_ASAP7_75t_L``, on ``clk``
+tie                    ``TIELOx1_ASAP7_75t_R``, one for each cluster
+=====================  ==================================================
+
+The spares stand in clusters. A full cluster has four ``NAND2x1``, three
+``NOR2x1``, two ``INVx2``, one each of ``AOI21x1``, ``AOI22x1``,
+``OAI21x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``, a ``BUFx4`` and a
+``HB1xp67``: 15 gates and 17 cells. A small cluster has two ``NAND2x1``, two
+``NOR2x1``, one each of ``INVx2``, ``AOI22x1``, ``OAI21x1`` and ``XOR2x1``,
+a ``BUFx2`` and a ``HB1xp67``: 8 gates and 10 cells. A head record cluster
+is a full cluster with three ``BUFx12f`` in place of its ``BUFx4`` (19
+cells), because each lane's flag tests drive wires of up to 230 um to the
+decision gates, from lane 3's head records at the south end of the band to
+the decision gates at about 246 um. Every cluster adds one flip-flop and the
+tie cell.
+
+Count
+-----
+
+The count starts from the discard rule's logic, sorted by function. The
+rule's changed cones, synthesized on the spare functions alone
+(``eco/discard_cones.sv``, see `The discard ECO`_), take 59 gates and one
+flip-flop. The release 1.2 ECO took 65 gates and one flip-flop in the kit's
+full library (with one slew buffer, the 67 cells that it added). The gate
+estimate below gives 76 two-input gates and muxes, 8 of them buffers on the
+discard net, which the cones do without since a spare buffer drives each of
+their long nets.
+
+========  ============  =============================================
+Function  Rule's cones  Where they land
+========  ============  =============================================
+NAND2     23            flag tests beside the head records, the
+NOR2      13            decision gates beside the loop, and the
+INV       11            CONTROL write decode, next state and
+OAI21     4             read-back in the register block
+AOI22     3
+AOI21     2
+AO22      2
+OAI22     1
+flop      1             register block
+========  ============  =============================================
+
+The spares are sized from that mix, not from a cell target:
+
+- Where the rule lands, the clusters hold 150 gates for the rule's 59, at
+  least 1.7 times its gates of each function (40 ``NAND2x1`` for 23, 30
+  ``NOR2x1`` for 13, 20 ``INVx2`` for 11, and ten of each AOI, OAI and
+  ``AO22x1`` for one to four), so that each gate can take a spare near its
+  pins, a gate on the loop can take an SLVT one, and most are left for a
+  later change in the same place. Four full SLVT clusters stand among the
+  decision gates, one SLVT head record cluster beside each lane's head
+  record flags, and two full LVT clusters in the register block.
+- A second change of about the same size can land elsewhere in the top. A
+  grid of small RVT clusters, one every 27 um along the band of standard
+  cells, holds 88 gates for it, half again the rule's 59. It has no
+  ``AOI21x1``, ``OAI22x1`` or ``AO22x1``, so such a change maps those to
+  NAND and NOR or takes them from the dense clusters. The grid reaches the
+  band's cells (``x`` 101 to 141 um) within about 24 um across and 14 um
+  along it.
+- The rule needs one flip-flop. Every cluster has one, so that a new
+  register of any change finds one within reach, and a buffer and a delay
+  cell for hold repair.
+- A first trial with small head record clusters (one ``BUFx2``) left three
+  of the lanes' long flag wires without a buffer within 15 um, and the
+  loop 156 ps short. Three ``BUFx4`` then drove them, but left a 0.35 ns
+  edge at the far end of lane 3's, over the 0.32 ns limit. The head record
+  clusters therefore carry three ``BUFx12f``.
+
+The release 1.3 base has 21 clusters and 330 spare cells:
+
+=====================  =====  =====  =====  =====
+Cell                   SLVT   LVT    RVT    All
+=====================  =====  =====  =====  =====
+``NAND2x1``            32     8      22     62
+``NOR2x1``             24     6      22     52
+``INVx2``              16     4      11     31
+``AOI21x1``            8      2             10
+``AOI22x1``            8      2      11     21
+``OAI21x1``            8      2      11     21
+``OAI22x1``            8      2             10
+``XOR2x1``             8      2      11     21
+``AO22x1``             8      2             10
+``BUFx4``              4      2             6
+``BUFx12f``            12                   12
+``BUFx2``                            11     11
+``HB1xp67``            8      2      11     21
+``SDFHx1``                    21            21
+``TIELOx1``                          21     21
+all                    144    55     131    330
+=====================  =====  =====  =====  =====
+
+``make cell-count`` gives them as a class of their own.
+
+Placement
+---------
+
+``flow/scripts/top_spares.tcl`` places the clusters after global placement,
+by query of the placed design:
+
+- four decision clusters, 3 um either side of the mean place of the gates
+  that read ``discard_set`` and ``hold_set`` (through buffers), in two rows
+  3 um apart,
+- one cluster at the mean place of each lane's head record flag registers
+  (``first`` and ``second``, bits 112 and 113),
+- two clusters 3 um either side of the mean place of the register block's
+  registers,
+- grid clusters every 27 um along ``x`` = 117 um, where at least 20 placed
+  cells lie within 3 um, and not within half a pitch of another cluster.
+
+Each cluster is laid out in rows 2.7 um wide from its place. Every input of a
+spare gate and the flip-flop's ``D`` go to the cluster's tie cell, and the
+outputs of the gates stay open. The flip-flop's clock is ``clk``, its scan
+enable is ``scan_en``, and the scan stitching takes it into a ``clk`` chain,
+so the clock tree is built with it on a leaf. The gates and tie cells are
+``dont_touch``, so repair neither sizes, buffers nor removes them. Detailed
+placement makes the places legal, and ``flow/scripts/spare_hold.tcl`` then
+makes every spare cell ``FIRM``, so that no later placement moves it, and
+the flip-flops ``dont_touch`` as well, once the scan stitching has wired
+them. The clock tree builder still connects a ``dont_touch`` flip-flop's
+clock pin to its leaf.
+
+
 The discard ECO
 ===============
 
@@ -886,23 +1038,66 @@ directly, static timing took both nets as constants, and about 5,100 cells of
 decision logic behind them were neither timed nor sized.
 
 The ECO loads ``discard_set`` from the new CONTROL bit, drives ``discard``
-from ``discard_set`` and the head's flag test, drives ``hold`` from
-``discard`` and the next record's flag test, and removes ``hold_set`` and both
-tie cells. That is the "no" rows of the table.
+from ``discard_set`` and the head's flag test, and drives ``hold`` from
+``discard`` and the next record's flag test. That is the "no" rows of the
+table.
 
-The ECO is made as an edit of the routed base top (``eco/discard.tcl``), not
-by a new synthesis, because the patched RTL synthesized afresh changes
-thousands of cells across the top. The edit adds 65 gates and one
-flip-flop: the CONTROL bit with its write decode and read-back beside the
-register block, the port decode beside the queue's output stage, a flag
-test beside each head record's registers, and the decision gates in the
-spare area. On the release 1.2 base at 0.909 ns, the cells of the paths that
-the new logic made late then move to faster threshold voltages, leaving the
-clock network alone, and repair on the routed wires adds one buffer. A swap
-adds and moves no cell, and the frozen check counts it as a resized cell.
-The limit of 300 counts cells added or moved, so resized cells do not count
-against it. The frozen check of each release's ECO sign-off gave these
-counts.
+Metal-only edit
+---------------
+
+From release 1.3 the ECO is made in the metal and via layers alone, on the
+spare cells of the base (see `Spare cells`_), so that it can follow the base
+masks. ``eco/discard.tcl`` edits the routed base top:
+
+1. The rule's changed cones are written at the base registers in
+   ``eco/discard_cones.sv``. Their inputs are the registers' ``QN`` outputs
+   and the old input of the read data register's bit 8, and their outputs
+   replace the nets that the base holds at 0. Synthesis maps them with only
+   the spare functions allowed, and asks the loop's outputs for more than
+   they can reach, so that the loop's cones are built for delay
+   (``eco/discard_cones.sdc``).
+2. The CONTROL bit's register is the free spare flip-flop nearest to the
+   read data register's bit 8. It is already on an ungated ``clk`` leaf and
+   in a scan chain, so the clock tree and the chains stay as they are. It
+   has no reset pin, and the cones clear it synchronously on the
+   ``clk``-domain core reset, as the RTL does.
+3. The gates in the fan-in of ``discard`` and ``hold`` are bound first,
+   from the outputs back. Each takes the free spare of its function nearest
+   to the one of its pins' places that lies nearest to all the others, so
+   that a long wire between two groups of pins is driven once and not split
+   by a gate halfway. It takes the nearest SLVT spare unless another is
+   nearer by more than 4 um. The other gates take the spare nearest to the
+   mean place of their pins, in rounds, so that gates fed only by new gates
+   follow them. The spare's inputs then leave their tie cell for the cone's
+   nets. Every cone gate is of a spare function exactly, so no used spare
+   has an input left on its tie cell.
+4. A new net that spans more than 40 um is driven by the strongest free
+   spare buffer within 15 um of its driver, SLVT first on the loop, and is
+   routed on M6 and M7.
+5. ``discard_set`` and ``hold_set`` keep their places, clocks and scan
+   paths. Their outputs move to new nets that keep only the scan path (and,
+   for ``discard_set``, the cones' input), so the loop's loads keep their
+   nets and wires and take the cones' outputs as new drivers. ``hold_set``
+   and the two tie cells stay in place, disconnected from the rule.
+6. The router routes the nets that the edit changed. No cell is added,
+   removed, resized or moved, and no fill cell changes.
+7. Each end that then has less than 5 ps of hold slack, at SS or FF, gets
+   the nearest free spare ``HB1xp67`` in front of it, and the router takes
+   the new nets. Nothing else pads hold, and no diode is added (the kit has
+   no antenna rules).
+
+``build/cib_eco/eco_binding.txt`` lists each gate with the spare that it
+took and the distance from the mean place of its pins, and
+``build/cib_eco/eco_figures.txt`` the frozen counts, the nets rerouted and
+the layers whose wiring changed. The frozen check of the sign-off keeps the
+base layers (the same cells in the same places, fill included), the clock
+tree, the pins, their order and the outline.
+
+The placement ECO of releases 1.0 to 1.2 added and moved cells and swapped
+threshold voltages, so it changed the base layers. A swap adds and moves no
+cell, and the frozen check counts it as a resized cell. The limit of 300
+counts cells added or moved, so resized cells do not count against it. The
+frozen check of each release's ECO sign-off gave these counts.
 
 =============================  =====  =======  =======  =====  ==============
 Release                        Added  Removed  Resized  Moved  Added or moved

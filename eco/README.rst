@@ -248,76 +248,40 @@ one spare record moves
 The ECO stage
 -------------
 
-The ECO is not a new synthesis. ``eco/discard.tcl`` edits the routed base
-top (``build/cib/results/asap7/cib/base/6_final.odb``) and ``make eco``
-runs it; ``make final-eco`` then fills the result and writes its GDS with
-the flow's finishing stage. The lanes' databases and the top's clock tree,
-pins and outline stay as they are. The script finds every register it reads
-by its source name and changes the netlist in this order:
+The ECO is not a new synthesis, and from release 1.3 it changes only the
+metal and via layers. ``eco/discard.tcl`` edits the routed base top
+(``build/cib/results/asap7/cib/base/6_final.odb``) on its spare cells, and
+``make eco`` runs it; ``make final-eco`` then writes its GDS with the flow's
+finishing stage, which adds no fill. The specification's sections "Spare
+cells" and "Metal-only edit" give the method. In short, the script:
 
-#. adds the CONTROL bit 8 register beside the read data register, on that
-   register's clock leaf, scan enable and scan chain, with its write decode
-   (from the request registers of the AXI4-Lite slave), its clear in reset,
-   and an OR into bit 8 of the read data register's input;
-#. loads the read engine's ``discard_set`` from the new bit in place of its
-   tie cell;
-#. decodes the head and next ports beside the queue's output stage, and
-   tests each head record's error and truncated flags beside its registers,
-   so that those registers see only short new loads;
-#. puts the decision gates into the spare area south of the queue region:
-   one NAND a lane for the head's flag, one AOI22 a lane for the packet
-   behind it, and a NAND each in front of the existing ``discard`` and
-   ``hold`` nets, which keep their loads and wires;
-#. removes ``hold_set``, its reset gate and the tie cell, and closes its
-   scan chain over it. Each changed scan input keeps the scan path into it
-   with its hold buffers, and only the head of that path moves: to the net
-   that fed ``hold_set``'s scan input, and to the new flop's output for the
-   flop after the read data register;
-#. routes what changed and mends the markers left;
-#. moves the cells of the paths that the new logic made late one step
-   faster in threshold voltage (RVT to LVT, LVT to SLVT; ``vt_swap.tcl``),
-   which adds and moves no cell, on cells with at least 8 ps of hold slack,
-   with SLVT up to a fifth of the cells;
-#. sizes and buffers what is left on the routed wires, timed at SS and FF,
-   with a hold margin just under 0, so that only real hold misses get
-   buffers.
+#. reads the rule's cones, which ``eco/discard_cones.sv`` gives at the base
+   registers and synthesis maps on the spare functions alone
+   (``build/cib_eco/cones/``);
+#. finds every base register that the cones read by its source name, and
+   stops if one is missing;
+#. moves the outputs of ``discard_set`` and ``hold_set`` to new nets that
+   take their scan successors' inputs straight, so that the loop's loads
+   keep their nets and wires for the cones' outputs;
+#. takes the free spare flip-flop nearest to the read data register's bit 8
+   as the CONTROL bit, and moves ``discard_set``'s tied input gate and the
+   read data register's input to the cones;
+#. binds the loop's gates from the outputs back, each to the nearest free
+   spare of its function, SLVT first, and the others by the mean place of
+   their pins;
+#. drives each new net over 40 um from the strongest free spare buffer
+   within 15 um of its driver, on M6 and M7;
+#. routes the changed nets, then pads every end under 5 ps of hold slack
+   with the nearest free spare delay cell and routes again;
+#. counts the cells added, removed, resized and moved against the start,
+   which must all be 0, and the nets and layers whose wiring changed.
 
-The new cells in the read engine and the register block take the places of
-fill cells next to what they read; the rest of each fill cell's width is
-filled again.
+``build/cib_eco/eco_binding.txt`` lists each cone gate with its spare and the
+distance from its pins, and ``build/cib_eco/eco_figures.txt`` the counts.
+``hold_set``, its input gate and the two tie cells of the base stay in place,
+and ``hold_set`` stays in its scan chain. The chain list of the ECO is the
+base's.
 
-Figures of the edited database, from ``build/cib_eco/eco_figures.txt`` and the
-ECO's log, on the base top of release 1.2 (commit 0c73f5a; the build of d64aabc gave the same):
-
-=============================================  ==================================
-Figure                                         ECO
-=============================================  ==================================
-gates and flops of the edit                    66 (65 gates, 1 flip-flop)
-cells added, fill cells apart                  67 (the edit and 1 slew buffer)
-cells removed                                  3 (``hold_set``, its reset gate,
-                                               the discard tie cell)
-cells moved                                    1
-cells resized                                  2,465, most of them threshold
-                                               swaps (1,620 RVT to LVT, 1,833
-                                               LVT to SLVT, some cells twice;
-                                               none in the clock network)
-flip-flops added, removed                      1, 1
-scan chains changed                            chain 27 (the new flop, 795),
-                                               chain 23 (``hold_set`` out, 793)
-nets of the edit                               110
-clock tree, pins, pin order, outline           unchanged
-routing violations                             0
-=============================================  ==================================
-
-After the edits and their routing, the layout tool's timing of the ECO top
-read -237.3 ps setup at SS and +8.7 ps hold; the threshold swaps took setup
-to +8.9 ps and hold to +3.1 ps, and the repair ended at +11.3 ps setup and
-+3.1 ps hold, at SS and FF, with one slew buffer. The loop's worst slack at
-SS, by the layout tool's extraction, is +133.1 ps on the base and +31.2 ps on
-the ECO revision. The swaps leave clock gates and every cell that drives a
-clock net as they are, since the top's clock tree is frozen: a first run
-that let them swap 19 clock tree buffers failed the frozen check. Sign-off's own figures, with the frozen check's counts, are in
-``runs/signoff/cib_eco.txt``. A first version of the edit, with the port
-decode and flag tests in the spare area, let the queue's output stage and
-the lane 3 record registers drive wires of 45 to 60 um, and missed by
-155 ps; the tests now stand beside their registers (run record 007).
+Release 1.2's ECO, in commit 0c73f5a, was a placement ECO: it added 67
+cells, removed 3, moved 1 and resized 2,463, most of them by threshold swaps
+(run record 012).
