@@ -1081,7 +1081,11 @@ masks. ``eco/discard.tcl`` edits the routed base top:
    and the two tie cells stay in place, disconnected from the rule.
 6. The router routes the nets that the edit changed. No cell is added,
    removed, resized or moved, and no fill cell changes.
-7. Each end that then has less than 5 ps of hold slack, at SS or FF, gets
+7. Each end that the edit left under 5 ps of setup slack, and that the base's
+   hold buffers stand in front of, takes the net in front of them where its
+   hold slack at FF covers 15 ps for each buffer and keeps 10 ps. The buffers
+   stay in place with their outputs open, and the router takes the change.
+8. Each end that then has less than 5 ps of hold slack, at SS or FF, gets
    the nearest free spare ``HB1xp67`` in front of it, and the router takes
    the new nets. Nothing else pads hold, and no diode is added (the kit has
    no antenna rules).

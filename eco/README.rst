@@ -271,8 +271,10 @@ cells" and "Metal-only edit" give the method. In short, the script:
    their pins;
 #. drives each new net over 40 um from the strongest free spare buffer
    within 15 um of its driver, on M6 and M7;
-#. routes the changed nets, then pads every end under 5 ps of hold slack
-   with the nearest free spare delay cell and routes again;
+#. routes the changed nets, takes the base's hold buffers off each end left
+   under 5 ps of setup slack where its hold slack allows, and pads every end
+   under 5 ps of hold slack with the nearest free spare delay cell, routing
+   after each step;
 #. counts the cells added, removed, resized and moved against the start,
    which must all be 0, and the nets and layers whose wiring changed.
 

@@ -626,6 +626,61 @@ if {$violations > 0} {
   utl::error ECO 13 "$violations routing violations are left, see $drc_report."
 }
 
+# Recover setup on ends that the edit left under ECO_SETUP_MARGIN ps: where the hold buffers of the base
+# stand in front of such an end and its hold slack covers them, the end takes the net in front of them,
+# and the buffers stay in place with their outputs open
+set bypassed 0
+set ends {}
+foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}] \
+  -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] / 1e-12}] [$path_end pin]]
+}
+if {[llength $ends] > 0} {
+  eco_route_open
+  foreach end $ends {
+    lassign $end full slack end_pin
+    set inst [$block findInst [file dirname $full]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $full]]
+    set hold [get_property $end_pin slack_min]
+    set net [$iterm getNet]
+    set chain {}
+    while {$hold - [llength $chain] * $::env(ECO_HOLD_BUFFER_DELAY) - $::env(ECO_HOLD_BUFFER_DELAY) >= \
+      $::env(ECO_HOLD_GUARD)} {
+      set driver [driver $net]
+      if {![string match hold* [$driver getName]] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] \
+        || [llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend chain $driver
+      set net [pin_net $driver A]
+    }
+    if {[llength $chain] == 0} {
+      puts [format "Setup %.2f ps at %s: no hold buffer to take off" $slack $full]
+      continue
+    }
+    join_net $iterm $net
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
+        [$buffer findITerm Y] disconnect
+        dict unset edited_nets [$output getName]
+        odb::dbNet_destroy $output
+      }
+      incr bypassed
+    }
+    puts [format "Setup %.2f ps at %s, hold %.2f ps: %s taken off" $slack $full $hold \
+      [lmap buffer $chain {$buffer getName}]]
+  }
+  set violations [eco_route_finish $drc_report]
+  if {$violations > 0} {
+    write_db $::env(ECO_DB).failed
+    utl::error ECO 17 "$violations routing violations are left after the setup recovery, see $drc_report."
+  }
+}
+
 # Mend hold with spare delay cells: each end that misses hold by more than ECO_HOLD_MARGIN ps gets the
 # nearest free delay cell in front of it, and the router takes the new nets. Nothing else pads hold.
 set hold_cells 0
@@ -732,6 +787,7 @@ foreach {label key} {"cells added" added "cells removed" removed "cells resized"
 }
 foreach {label value} [list "cone gates bound to spares" [dict size $bound] "spare flops used" 1 \
   "spare buffers on long nets" [llength $buffered] "spare delay cells for hold" $hold_cells \
+  "base hold buffers taken off late ends" $bypassed \
   "nets edited" [dict size $edited_nets] "nets rerouted" $rerouted \
   "layers with changed wiring" [lsort [dict keys $layers]]] {
   puts $figures "$label: $value"

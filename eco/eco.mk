@@ -42,7 +42,7 @@ $(ECO_CONES): eco/discard_cones.sv eco/discard_cones.sdc tools/eco_cones.tcl too
 # wires of M6 and M7 (6 ps more on the loop than M5 to M7). Spare delay cells pad every end under
 # ECO_HOLD_MARGIN ps of hold slack, which covers the spread between the router's extraction and sign-off's.
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=40 ECO_BUFFER_REACH=15 ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5
+  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=40 ECO_BUFFER_REACH=15 ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_DELAY=15 ECO_HOLD_GUARD=10
 
 eco: $(ECO_RESULTS)/5_route.odb
 

@@ -252,12 +252,12 @@ handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 	$(call handoff_notes,$(HANDOFF_HOME)/eco)
 	$(MAKE) --no-print-directory handoff-check REVISION=eco
 
-# Both revisions to GDS, then the sign-off command at each level, the own scripts on both revisions and
-# the lockstep comparison. The lane's run stands for both revisions, since its database is the same.
+# Both revisions to GDS with their spare cell reports, then the sign-off command at each level, the own
+# scripts on both revisions and the lockstep comparison. The lane's run stands for both revisions, since its database is the same.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: layout final-eco
+signoff: layout final-eco report-spares
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/cib_lane.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/cib.toml || status=1; \
