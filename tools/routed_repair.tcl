@@ -27,3 +27,14 @@ if {[info exists ::env(VT_SWAP_TCL)]} {
 # again. Rounds that lose are undone by the router itself.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Take the hold buffers off late paths once more, where the repair's own hold buffers are no longer
+# needed, and route the change
+if {[info exists ::env(ROUTED_TRIM_TCL)] && [info exists ::env(ROUTED_TRIM_AFTER_REPAIR)]} {
+  eco_route_open
+  source $::env(ROUTED_TRIM_TCL)
+  set markers [eco_route_finish $::env(REPORTS_DIR)/5_route_trim_drc.rpt]
+  if {$markers > 0} {
+    utl::error FLW 966 "Routing of the hold trim after the repair left $markers markers."
+  }
+}
