@@ -30,3 +30,6 @@ export ROUTED_TRIM_TCL = $(FLOW_SCRIPTS)/hold_trim.tcl
 export HOLD_TRIM_MARGIN = 20
 export HOLD_TRIM_GUARD = 10
 export HOLD_TRIM_PATHS = 5000
+# Trim again after the routed repair: its hold buffers on the tready path into the record output stage
+# stayed with 47 ps of hold to spare at FF and left that path 24 ps short in flat timing at SS
+export ROUTED_TRIM_AFTER_REPAIR = 1
