@@ -31,6 +31,7 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::e
 # Take the hold buffers off late paths once more, where the repair's own hold buffers are no longer
 # needed, and route the change
 if {[info exists ::env(ROUTED_TRIM_TCL)] && [info exists ::env(ROUTED_TRIM_AFTER_REPAIR)]} {
+  set ::env(HOLD_TRIM_DELAY) $::env(ROUTED_TRIM_AFTER_REPAIR)
   eco_route_open
   source $::env(ROUTED_TRIM_TCL)
   set markers [eco_route_finish $::env(REPORTS_DIR)/5_route_trim_drc.rpt]
