@@ -30,6 +30,8 @@ export ROUTED_TRIM_TCL = $(FLOW_SCRIPTS)/hold_trim.tcl
 export HOLD_TRIM_MARGIN = 20
 export HOLD_TRIM_GUARD = 10
 export HOLD_TRIM_PATHS = 5000
-# Trim again after the routed repair: its hold buffers on the tready path into the record output stage
-# stayed with 47 ps of hold to spare at FF and left that path 24 ps short in flat timing at SS
-export ROUTED_TRIM_AFTER_REPAIR = 1
+# Trim again after the routed repair, with each buffer's delay on the worst hold path (min), since that
+# is what its removal takes from hold: two hold buffers of the repair on the tready path into the record
+# output stage stayed with 47 ps of hold to spare at FF, and left that path 24 ps short in flat timing
+# at SS, while their 30 ps delay at SS kept the first trim off them
+export ROUTED_TRIM_AFTER_REPAIR = min

@@ -3,8 +3,13 @@
 set ::trim_block [ord::get_db_block]
 extract_for_timing $::env(RCX_RULES)
 
-# The delay of an instance's arc from its input A to its output Y, the largest at any corner loaded, in ps
+# The delay of an instance's arc from its input A to its output Y, in ps: the largest at any corner
+# loaded, or with HOLD_TRIM_DELAY at min, that of the worst hold path, by which removal lowers hold
 proc trim_buffer_delay {name} {
+  set path_delay max
+  if {[info exists ::env(HOLD_TRIM_DELAY)]} {
+    set path_delay $::env(HOLD_TRIM_DELAY)
+  }
   set worst 0.0
   foreach pin [list "$name/A" "$name/Y"] {
     if {[get_pins -quiet $pin] eq ""} {
@@ -12,7 +17,7 @@ proc trim_buffer_delay {name} {
     }
   }
   sta::redirect_string_begin
-  report_checks -through [get_pins "$name/Y"] -path_delay max -format full -digits 3
+  report_checks -through [get_pins "$name/Y"] -path_delay $path_delay -format full -digits 3
   set text [sta::redirect_string_end]
   foreach line [split $text \n] {
     if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s} $line -> delay time pin]} {
