@@ -853,7 +853,8 @@ The spares are sized from that mix, not from a cell target:
   record flags, and two full LVT clusters in the register block.
 - A second change of about the same size can land elsewhere in the top. A
   grid of small RVT clusters, one every 27 um along the band of standard
-  cells, holds 88 gates for it, half again the rule's 59. It has no
+  cells where no dense cluster stands, holds 64 gates for it, and the dense
+  clusters keep 91 more once the rule has taken its 59. The grid has no
   ``AOI21x1``, ``OAI22x1`` or ``AO22x1``, so such a change maps those to
   NAND and NOR or takes them from the dense clusters. The grid reaches the
   band's cells (``x`` 101 to 141 um) within about 24 um across and 14 um
@@ -867,28 +868,35 @@ The spares are sized from that mix, not from a cell target:
   edge at the far end of lane 3's, over the 0.32 ns limit. The head record
   clusters therefore carry three ``BUFx12f``.
 
-The release 1.3 base has 21 clusters and 330 spare cells:
+The release 1.3 base has 18 clusters and 294 spare cells (``make
+report-spares``). The grid has eight clusters: its other seven points lie
+beside a dense cluster, which serves them, or among fewer than 20 cells.
 
 =====================  =====  =====  =====  =====
 Cell                   SLVT   LVT    RVT    All
 =====================  =====  =====  =====  =====
-``NAND2x1``            32     8      22     62
-``NOR2x1``             24     6      22     52
-``INVx2``              16     4      11     31
+``NAND2x1``            32     8      16     56
+``NOR2x1``             24     6      16     46
+``INVx2``              16     4      8      28
 ``AOI21x1``            8      2             10
-``AOI22x1``            8      2      11     21
-``OAI21x1``            8      2      11     21
+``AOI22x1``            8      2      8      18
+``OAI21x1``            8      2      8      18
 ``OAI22x1``            8      2             10
-``XOR2x1``             8      2      11     21
+``XOR2x1``             8      2      8      18
 ``AO22x1``             8      2             10
 ``BUFx4``              4      2             6
 ``BUFx12f``            12                   12
-``BUFx2``                            11     11
-``HB1xp67``            8      2      11     21
-``SDFHx1``                    21            21
-``TIELOx1``                          21     21
-all                    144    55     131    330
+``BUFx2``                            8      8
+``HB1xp67``            8      2      8      18
+``SDFHx1``                    18            18
+``TIELOx1``                          18     18
+all                    144    52     98     294
 =====================  =====  =====  =====  =====
+
+Together they take 35.1 um2, 0.5% of the top's standard cell area, and leak
+2.2 uW at the typical corner. Their flip-flops' clock pins (8.8 fF) and
+clock arcs take 34 uW at 1.1 GHz. The SLVT spares are 0.3% of the top's
+cells.
 
 ``make cell-count`` gives them as a class of their own.
 
