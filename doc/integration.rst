@@ -132,14 +132,14 @@ The top has 29 chains. Each holds flip-flops of one clock domain only.
 Scan port bits            Chains                         Length      Inverting
 ========================  =============================  ==========  ============
 ``[4p+3:4p]``, p = 0..3   four ``clk`` chains of lane p  540         no
-``[27:16]``               twelve ``clk`` chains          793 or 794  when odd
+``[27:16]``               twelve ``clk`` chains          795 or 796  when odd
 ``[28]``                  one ``lite_clk`` chain         55          yes
 ========================  =============================  ==========  ============
 
-The lengths above are those of the base revision. The ECO's new flip-flops
-join existing chains, so use the chain lists of each revision, which give
-every chain's length and its flip-flops in order from ``scan_in`` to
-``scan_out``. Top port bit 4p+k carries chain k of lane p, as the lane's
+Both revisions have the same chains, since the ECO revision's new register
+is a spare flip-flop that the base stitched. Use the chain list of the
+release, which gives every chain's length and its flip-flops in order from
+``scan_in`` to ``scan_out``. Top port bit 4p+k carries chain k of lane p, as the lane's
 list gives it.
 
 Every scan flip-flop (``SDFH``) drives the next scan input from its inverted
@@ -260,7 +260,8 @@ How the views are built
 
 Every view is built from a clean checkout of the commit named in the README's
 release line. The layout flow builds the lane and the base top from the RTL,
-and the ECO top is a scripted edit of the base top's routed database. The
+and the ECO top is a scripted metal-only edit of the base top's routed
+database, on the spare cells that the base holds. The
 GDS, netlist and SPEF of each level are those of its final routed database.
 The LEF and the Liberty models are written from the same database by the
 timer, each corner in a session of its own so that every model keeps its own

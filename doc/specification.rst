@@ -609,7 +609,8 @@ are over 85% cell delay (run record 011), so the top's layout flow also loads
 the kit's SLVT libraries: its timing repair swaps late cells, and after
 routing ``vt_swap.tcl`` moves every cell of each path under 20 ps of setup
 slack one step faster (RVT to LVT, LVT to SLVT), SLVT up to a fifth of the
-cells. The ECO does the same on the paths that its logic made late. The lane,
+cells. The placement ECO of release 1.2 did the same on the paths that its
+logic made late. The metal-only ECO of release 1.3 swaps no cell. The lane,
 which meets 0.909 ns with LVT and RVT, keeps them. The SLVT and LVT shares of
 each level and the leakage are in run record 011 and the README; the layout
 target check holds each level to 25% SLVT.
@@ -632,11 +633,9 @@ voltage, because a faster cell there would only send hold repair to pad the
 path again. The base's guard is -1000 ps, which lets every cell be swapped.
 The repair that follows pads hold, and the base has no cell budget.
 A guard of 0 left three RVT cells on the ``tready`` path to the record
-output stage, 16.6 ps short at the end of the flow. The ECO's guard is 8 ps,
-timed at SS and FF, because each hold buffer counts against its 300 cells.
-A guard of 20 ps barred 2,481 swaps there, and the repair then buffered 552
-nets. The ECO also leaves every cell of the clock network as it is, since
-the top's clock tree is frozen.
+output stage, 16.6 ps short at the end of the flow. Release 1.2's ECO used a
+guard of 8 ps, because each hold buffer counted against its 300 cells, and
+left every cell of the clock network as it was.
 
 Before the swaps, in the edit that buffers the scan inputs at the lane pins,
 the top takes hold buffers off its late paths (``flow/scripts/hold_trim.tcl``).
@@ -651,6 +650,16 @@ whose output has at least the buffer's own delay plus ``HOLD_TRIM_GUARD``
 (10 ps) of hold slack at SS and FF. The 10 ps are the hold margin that the
 clock tree stage's repair aims for (``HOLD_SLACK_MARGIN``). The buffer's
 loads move to its input net, and the router follows the changed nets.
+
+The trim runs once more after the repair on the routed wires
+(``ROUTED_TRIM_AFTER_REPAIR``). That repair pads hold for the wires that it
+sees, and in release 1.3 two of its hold buffers on the ``tready`` path into
+the record output stage stayed with 47 ps of hold slack at FF, leaving the
+path 24.2 ps short in flat timing at SS. The first trim weighs a buffer by
+its largest delay (30 ps at SS), which would leave less than the 10 ps
+guard, while its removal takes only its delay on the worst hold path, about
+13 ps at FF. The second trim weighs each buffer by that delay
+(``HOLD_TRIM_DELAY`` = ``min``), and took five buffers off.
 
 The classes of late paths in run record 011 come from
 ``flow/scripts/report_classes.tcl`` (``make build/cib/report_classes.txt``).
