@@ -950,7 +950,8 @@ rule.
 
 The lanes' databases and the top clock tree are frozen. Up to 300 top cells
 may be added or moved. New flip-flops join existing clock leaves and scan
-chains. The ECO is a script on the frozen top database, with its RTL change
+chains. From release 1.3 the ECO is made in the metal and via layers alone,
+on the base's spare cells, and adds, removes, resizes and moves none. The ECO is a script on the frozen top database, with its RTL change
 as a patch in ``eco/``, and it is signed off by ``signoff/cib_eco.toml``.
 
 The rule
@@ -1126,13 +1127,16 @@ Release                        Added  Removed  Resized  Moved  Added or moved
 1.0 (c520490), 1.0 ns          78     8        14       3      81
 1.1 (7d696e7), 1.0 ns          124    6        102      71     195
 1.2 (0c73f5a), 0.909 ns        67     3        2,463    1      68
+1.3 (6951198), 0.909 ns        0      0        0        0      0
 =============================  =====  =======  =======  =====  ==============
 
 Most of release 1.2's resized cells are threshold swaps, since its ECO top
-has 1,832 more SLVT cells than the base. ``eco/README.rst`` gives the steps
-and the figures of the ECO's own log, ``runs/signoff/cib_eco.txt`` the
-sign-off's for release 1.2, and run records 008 and 010 those of the
-earlier releases.
+has 1,832 more SLVT cells than the base. Release 1.3's ECO takes 59 spare
+gates, 9 spare buffers and one spare flip-flop, and the router changed the
+wiring of 373 nets on M2 to M7, 119 of them edited by the ECO.
+``eco/README.rst`` gives the steps, ``runs/signoff/cib_eco.txt`` the
+sign-off's figures for release 1.3, and run records 008, 010 and 012 those
+of the earlier releases.
 
 
 Verification plan

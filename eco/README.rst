@@ -287,3 +287,23 @@ base's.
 Release 1.2's ECO, in commit 0c73f5a, was a placement ECO: it added 67
 cells, removed 3, moved 1 and resized 2,463, most of them by threshold swaps
 (run record 012).
+
+Figures of the release 1.3 ECO, from ``build/cib_eco/eco_figures.txt``,
+``eco_binding.txt`` and the ECO's log in the clean run of commit 6951198:
+
+=============================================  ==================================
+Figure                                         ECO
+=============================================  ==================================
+cells added, removed, resized, moved           0, 0, 0, 0
+cone gates bound to spares                     59, the 41 of the loop all SLVT
+distance from the mean of a gate's pins        6.8 um on average, 38.0 um at most
+CONTROL bit 8 register                         ``spare_registers_1_flop``, 16.5 um
+                                               from ``read_data[8]``
+spare buffers on long nets                     9 (6 ``BUFx12f`` at the head
+                                               records)
+spare delay cells for hold                     0
+base hold buffers taken off late ends          0
+nets edited, nets whose wiring changed         119, 373 (M2 to M7 and their vias)
+clock tree, pins, pin order, outline           unchanged
+routing violations                             0
+=============================================  ==================================

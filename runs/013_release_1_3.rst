@@ -80,8 +80,8 @@ change in any trial.
    * - 10: the ECO takes the base's hold buffers off ends that it left under
        5 ps where hold allows, and the base trims hold buffers again after
        its routed repair, weighed by their delay on the worst hold path
-     - see below
-     - see below
+     - loop +146.2 ps, sign-off setup +47.0 ps, flat timing +24.1 ps
+     - loop +59.4 ps, sign-off setup +17.1 ps; no hold buffer to take off
 
 Trials 1 to 6 are the ECO's own attempts (placement of the spares at the
 loop, SLVT spares and stronger buffers on the loop, wider wires). Trials 7
@@ -91,3 +91,108 @@ Trial 9's miss was not in the rule's logic. Two hold buffers that the routed
 repair had put on the tready path, with 47 ps of hold to spare at FF, stayed
 because the hold trim weighs a buffer by its delay at SS (30 ps) against the
 10 ps it keeps.
+The ECO's setup recovery was written for trial 9 and took the two buffers
+off there (-7.2 to +35.6 ps in the router's view). On trial 10's base it
+finds no end under 5 ps and changes nothing, and the ECO's hold repair finds
+no end under 5 ps either, so the release's ECO uses neither.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean checkout of
+commit 6951198 under ``/work``, with an empty build folder, and ended with
+exit 0 after 107 minutes at 8 threads. The lock check passed at each level.
+All three verdicts are SIGNOFF PASS (``signoff/cib_lane.txt``,
+``signoff/cib.txt``, ``signoff/cib_eco.txt``): ``cib_lane`` with 28 checks,
+``cib`` with 29 and ``cib_eco`` with 30, its frozen check with
+``base_layers`` among them. The goals ``period_ns`` at most 0.909,
+``period_lite_clk_ns`` at most 1.818 and ``die_area_um2`` at most 62,000
+passed at both tops, with the bench's goals and, at ``cib_eco``, the ECO's
+size. ``runs/signoff.csv`` holds the run's figures.
+
+The final DEFs are the same, byte for byte, as those of the build in which
+trial 10 was made. The lane's is the same as release 1.2's.
+
+Before and after
+----------------
+
+Release 1.2 figures come from its clean run of commit 0c73f5a (run record
+012), those of release 1.3 from this run. Slacks are the sign-off command's,
+at SS for setup and the worse of SS and FF for hold, unless an own script is
+named. Power is the sign-off command's workload estimate with leakage at its
+typical corner; a top's figure holds its four lanes. The spare figures come
+from ``make report-spares`` at the typical corner.
+
+========================================  ======================  ======================
+Figure                                    1.2 (0c73f5a)           1.3 (6951198)
+========================================  ======================  ======================
+spare cells in the base top               none (a spare area)     294 in 18 clusters
+spare cells: area, leakage                --                      35.1 um2, 2.2 uW
+spare flip-flops: clock power             --                      34 uW (18 flip-flops)
+spare cells in use in the ECO             --                      69 (59 gates, 9
+                                                                  buffers, 1 flip-flop)
+ECO: added, removed, resized, moved       67, 3, 2,463, 1         0, 0, 0, 0
+ECO: nets rerouted (sign-off)             297                     373, on M2 to M7
+lane setup, hold                          +87.9, +10.5 ps         +87.9, +10.5 ps
+base top setup, hold                      +52.4, +8.4 ps          +47.0, +10.1 ps
+ECO top setup, hold                       +11.4, +2.7 ps          +17.1, +2.4 ps
+loop slack at SS, base (own script)       +133.1 ps               +146.2 ps
+loop slack at SS, ECO (own script)        +31.2 ps                +59.4 ps
+flat timing, base: setup, hold            +35.9, +9.0 ps          +24.1, +10.2 ps
+flat timing, ECO: setup, hold             +11.2, +3.1 ps          +16.9, +2.2 ps
+SLVT, LVT share: lane                     0%, 7.0%                0%, 7.0%
+SLVT, LVT share: base top                 12.1%, 6.8%             19.1%, 6.0%
+SLVT, LVT share: ECO top                  16.0%, 6.3%             19.1%, 6.0%
+power: block (base top with lanes)        143.4 mW                143.8 mW
+power: ECO top with lanes                 143.8 mW                143.9 mW
+leakage: base top's own cells             1.63 mW                 1.71 mW
+block leakage, share of block power       7.31 mW, 5.1%           7.39 mW, 5.1%
+static IR drop: lane, base top, ECO top   0.69%, 1.31%, 1.31%     0.69%, 1.31%, 1.31%
+wire length: base top, ECO top            702,541, 705,340 um     712,774, 714,628 um
+global route overflow: lane, base top     2, 36 tracks            2, 13 tracks
+detailed route violations, all levels     0                       0
+cells placed, base top                    47,314                  50,170 (294 spares)
+die area (goal at most 62,000 um2)        61,889.2 um2            61,889.2 um2
+========================================  ======================  ======================
+
+What the table shows:
+
+* The ECO now changes no cell of the base: the rule takes 59 spare gates, 9
+  spare buffers and a spare flip-flop, and only the metal and via layers
+  change. The router changed the wiring of 373 nets for the 119 that the
+  ECO edited.
+* The ECO's loop keeps 59.4 ps at SS, more than release 1.2's 31.2 ps,
+  because the base now closes the paths from the discard and hold registers
+  330 ps early. The base pays for it in SLVT cells: 19.1% of the top, against
+  12.1%, still under the 25% allowed, and 5% more leakage in the top's own
+  cells.
+* The ECO's hold margin stays the narrowest figure: +2.4 ps at sign-off and
+  +2.2 ps in flat timing at FF.
+* The spares cost 35.1 um2, 0.5% of the top's standard cell area, 2.2 uW of
+  leakage and 34 uW of clock power.
+
+Own scripts, lockstep and hand-off
+----------------------------------
+
+``make own-signoff`` and ``make own-signoff-eco`` passed in the run
+(``signoff/own_signoff.txt``, ``signoff/own_signoff_eco.txt``): flat timing
+in both modes at SS and FF, scan shift through the lane's 4 chains (196
+bits) and the top's 29 (6,267 bits) on both revisions, the four-state check
+on the synthesized and final netlists, the layout targets (SLVT at most 25%
+at each level) and the loop margin, +146.2 ps on the base against the 100 ps
+asked, and +59.4 ps on the ECO revision. The lockstep comparison ran the
+workload and mixed tests at seeds 1 to 4 on the RTL and final netlists of
+both revisions against the first complete read engine, 32 runs in all, with
+no mismatching cycle.
+
+@HANDOFF@
+
+@CI@
+
+Open
+----
+
+The weaknesses that this release keeps are in the README. New with it: the
+lane holds no spares; the spare grid is one column and has no ``AOI21x1``,
+``OAI22x1`` or ``AO22x1``; the router rewires nets that the ECO does not
+edit; and the ECO's hold margin stays narrow.

@@ -329,3 +329,51 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,103
      - `Release 1.2 <012_release_1_2.rst>`_
+
+   * - 15
+     - d346bdc to c1e743d
+     - ``cib_eco``
+     - ECO trials on spare cells
+     - -297.9 to +48.7
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - `Release 1.3 <013_release_1_3.rst>`_
+
+   * - 16
+     - 6951198
+     - ``cib_lane``
+     - sign-off, PASS
+     - +87.9
+     - 0
+     - +10.5
+     - 2
+     - 0
+     - 1,591
+     - `Release 1.3 <013_release_1_3.rst>`_
+
+   * - 16
+     - 6951198
+     - ``cib``
+     - sign-off, PASS
+     - +47.0
+     - 0
+     - +10.1
+     - 13
+     - 0
+     - 7,444
+     - `Release 1.3 <013_release_1_3.rst>`_
+
+   * - 16
+     - 6951198
+     - ``cib_eco``
+     - sign-off, PASS
+     - +17.1
+     - 0
+     - +2.4
+     - --
+     - 0
+     - 7,444
+     - `Release 1.3 <013_release_1_3.rst>`_

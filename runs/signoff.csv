@@ -3,37 +3,37 @@ cib,bench_cycles,2804
 cib,bench_drain_rate_pct,100
 cib,bench_idle_latency_cycles,12
 cib,bench_line_rate_pct,100
-cib,cell_area_um2,7096.07
+cib,cell_area_um2,7443.59
 cib,core_area_um2,60683.1
 cib,die_area_um2,61889.2
 cib,excepted_endpoints,37
 cib,exceptions,7
-cib,hold_slack_ns,0.008425
+cib,hold_slack_ns,0.01007
 cib,max_delays_ns,2.727
 cib,period_ns,0.909
-cib,power_mw,143.444
-cib,setup_slack_ns,0.052398
-cib,synth_cells,30783
-cib,timed_endpoints,44304
-cib,wire_length_um,702541
+cib,power_mw,143.831
+cib,setup_slack_ns,0.046991
+cib,synth_cells,31786
+cib,timed_endpoints,44340
+cib,wire_length_um,712774
 cib_eco,bench_cycles,2804
 cib_eco,bench_drain_rate_pct,100
 cib_eco,bench_idle_latency_cycles,12
 cib_eco,bench_line_rate_pct,100
-cib_eco,cell_area_um2,7103.03
+cib_eco,cell_area_um2,7443.59
 cib_eco,core_area_um2,60683.1
 cib_eco,die_area_um2,61889.2
-cib_eco,eco_cells_added_or_moved,68
+cib_eco,eco_cells_added_or_moved,0
 cib_eco,excepted_endpoints,37
 cib_eco,exceptions,7
-cib_eco,hold_slack_ns,0.002743
+cib_eco,hold_slack_ns,0.002372
 cib_eco,max_delays_ns,2.727
 cib_eco,period_ns,0.909
-cib_eco,power_mw,143.777
-cib_eco,setup_slack_ns,0.011416
+cib_eco,power_mw,143.855
+cib_eco,setup_slack_ns,0.01711
 cib_eco,synth_cells,30250
-cib_eco,timed_endpoints,44308
-cib_eco,wire_length_um,705335
+cib_eco,timed_endpoints,44344
+cib_eco,wire_length_um,714628
 cib_lane,bench_cycles,2804
 cib_lane,bench_drain_rate_pct,100
 cib_lane,bench_idle_latency_cycles,12
