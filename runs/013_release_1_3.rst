@@ -185,9 +185,16 @@ workload and mixed tests at seeds 1 to 4 on the RTL and final netlists of
 both revisions against the first complete read engine, 32 runs in all, with
 no mismatching cycle.
 
-@HANDOFF@
-
-@CI@
+``make handoff`` then ran in the same checkout, in 6 minutes, and ended with
+exit 0. It wrote both revisions' views to ``build/handoff/base`` and
+``build/handoff/eco``. For each level, mode and corner, the plain hand-off
+SDC and the project's constraints timed the hand-off netlist and SPEF in
+fresh sessions and gave the same worst setup and hold slack, and the same
+worst slack at every port, within 0.0005 ps, against the 0.1 ps that the
+check allows (``signoff/handoff.txt``). These sessions read the layout
+tool's SPEF, so their top slacks (base +44.8 ps setup at SS and +10.2 ps
+hold at FF, ECO +16.9 and +2.2 ps) differ from the sign-off command's own
+extraction above.
 
 Open
 ----
