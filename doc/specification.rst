@@ -1033,8 +1033,8 @@ total                                                             76     2
 ================================================================  =====  =====  ============
 
 The rule therefore takes about 80 gates and two flip-flops, well inside the
-300-cell budget. The rest of the budget covers cells moved or resized around
-the read engine and hold buffers on the new flip-flop.
+300-cell budget. In the metal-only ECO of release 1.3 they come from the
+spare cells, and the budget is not drawn on.
 
 What the base keeps
 -------------------
