@@ -402,7 +402,7 @@ margin was wrong, or a rare sequence misbehaves.
        cluster, and an end far from a cluster gets a wire as well as a
        delay.
      - Each end under 5 ps of hold slack gets the nearest free ``HB1xp67``
-       (21 in the base). The successor of ``discard_set`` in its scan
+       (18 in the base). The successor of ``discard_set`` in its scan
        chain, whose input now takes the register's output straight, was
        the one end that needed one in the trials.
      - ECO figures (delay cells for hold), sign-off ``slack`` of
@@ -420,7 +420,7 @@ margin was wrong, or a rare sequence misbehaves.
      - The specification's "Spare cells" section
    * - DR-38
      - minor
-     - One ``TIELOx1`` holds 30 to 41 spare inputs, a used spare could have
+     - One ``TIELOx1`` holds 21 to 41 spare inputs, a used spare could have
        an input that needs a 1, and tie cells are left without loads after
        the ECO.
      - The cones map every gate onto a spare function exactly, so no used
@@ -437,7 +437,7 @@ margin was wrong, or a rare sequence misbehaves.
        flip-flops from ``spare_hold.tcl`` after detailed placement, where
        all spares become ``FIRM``. The threshold swaps and the hold trim
        pass over ``dont_touch`` cells.
-     - ``make report-spares`` (330 spares with the masters inserted), the
+     - ``make report-spares`` (294 spares with the masters inserted), the
        frozen check of ``cib_eco``
    * - DR-40
      - serious
