@@ -358,10 +358,12 @@ margin was wrong, or a rare sequence misbehaves.
      - serious
      - Each lane's flag tests drive up to 230 um of wire to the decision
        gates. A ``NAND2x1`` alone took 215 ps over it at SS.
-     - Head record clusters carry three SLVT ``BUFx4``, the ECO drives each
-       new net over 40 um from a spare buffer beside its driver and routes
-       it on M6 and M7. A trial that also split the two longest wires at a
-       grid ``BUFx2`` near their middle lost 70 ps, so no repeater is used.
+     - Head record clusters carry three SLVT ``BUFx12f``, the ECO drives
+       each new net over 40 um from the strongest spare buffer beside its
+       driver and routes it on M6 and M7. With ``BUFx4`` lane 3's wires
+       ended in a 0.35 ns edge, over the 0.32 ns limit. A trial that also
+       split the two longest wires at a grid ``BUFx2`` near their middle
+       lost 70 ps, so no repeater is used.
      - The ECO log's list of buffered nets, sign-off ``slack`` and
        ``electrical`` of ``cib_eco`` (run record 013)
    * - DR-33
