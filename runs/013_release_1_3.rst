@@ -25,7 +25,7 @@ What changed since release 1.2
   early, in place of 250 ps (``DISCARD_RESERVE``).
 * The top's routed repair is followed by a second hold trim that weighs each
   hold buffer by its delay on the worst hold path.
-* The laypnr forms of the flow and its messages are in ``tools/`` (DR-28),
+* The layout tool's own commands and options, and its messages, are in ``tools/`` (DR-28),
   four scripts begin with their titles alone (DR-29), and the ECO size is
   given with all four frozen counts (DR-30).
 
