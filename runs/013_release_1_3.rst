@@ -196,9 +196,9 @@ tool's SPEF, so their top slacks (base +44.8 ps setup at SS and +10.2 ps
 hold at FF, ECO +16.9 and +2.2 ps) differ from the sign-off command's own
 extraction above.
 
-``make ci`` passed in a fresh clone of commit 746fa90, which adds this
-record and the hand-off excerpt to 6951198, run as CI runs it, in 973 s
-(``signoff/ci.txt``).
+``make ci`` passed in a fresh clone of commit 746fa90, whose commits after
+6951198 change only documents, pictures and excerpts, run as CI runs it, in
+973 s (``signoff/ci.txt``).
 
 Open
 ----
