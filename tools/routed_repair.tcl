@@ -25,8 +25,10 @@ if {[info exists ::env(VT_SWAP_TCL)]} {
 
 # Repair setup, hold and limits on extracted wires, route the changes and extract
 # again. Rounds that lose are undone by the router itself.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
 
 # Take the hold buffers off late paths once more, where the repair's own hold buffers are no longer
 # needed, and route the change
@@ -38,4 +40,13 @@ if {[info exists ::env(ROUTED_TRIM_TCL)] && [info exists ::env(ROUTED_TRIM_AFTER
   if {$markers > 0} {
     utl::error FLW 966 "Routing of the hold trim after the repair left $markers markers."
   }
+}
+
+# Move cells that the routed slack leaves room for to slower threshold voltages, with setup and
+# hold timed at both corners on the extracted wires. No wire changes.
+if {[info exists ::env(POWER_RECOVERY_TCL)]} {
+  extract_for_timing $::env(RCX_RULES)
+  source $::env(POWER_RECOVERY_TCL)
+  power_recovery $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_HOLD_MARGIN) \
+    $::env(REPORTS_DIR)/5_route_power_recovery.rpt
 }
