@@ -141,9 +141,11 @@ $(1)/5_route.odb: $(1)/5_1_grt.odb $(6)
 $(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
 	$$(call layout_flow,$(2),flow/$(3)/config.mk,do-finish do-gds)
 endef
-$(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane))
+$(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane,,,tools/routed_repair.tcl flow/scripts/power_recovery.tcl \
+  flow/scripts/vt_swap.tcl))
 $(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds,\
-  tools/routed_repair.tcl tools/eco_route.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/hold_trim.tcl flow/scripts/vt_swap.tcl))
+  tools/routed_repair.tcl tools/eco_route.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/hold_trim.tcl flow/scripts/vt_swap.tcl \
+  flow/scripts/power_recovery.tcl))
 
 cts-lane: $(LANE)/report_cts.txt
 route-lane: $(LANE)/report_grt.txt $(LANE)/report_route.txt

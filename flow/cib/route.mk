@@ -35,3 +35,10 @@ export HOLD_TRIM_PATHS = 5000
 # output stage stayed with 47 ps of hold to spare at FF, and left that path 24 ps short in flat timing
 # at SS, while their 30 ps delay at SS kept the first trim off them
 export ROUTED_TRIM_AFTER_REPAIR = min
+
+# Then move every cell that the routed slack allows to a slower threshold voltage, SLVT to LVT and LVT
+# to RVT (flow/scripts/power_recovery.tcl), keeping 10 ps of setup slack, the reserves of the loop and
+# the discard paths included, and the hold margin of the repair. Spares and clock cells stay as they are.
+export POWER_RECOVERY_TCL = $(FLOW_SCRIPTS)/power_recovery.tcl
+export RECOVERY_SETUP_MARGIN = 10
+export RECOVERY_HOLD_MARGIN = 8
