@@ -35,6 +35,11 @@ max = 0.909
 figure = "period_lite_clk_ns"
 max = 1.818
 
+# Release 1.4 power: the block in the sign-off workload, 5% below release 1.3's 143.8 mW
+[[goal]]
+figure = "power_mw"
+max = 136.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cib.sdc"]
