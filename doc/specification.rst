@@ -1282,6 +1282,19 @@ with the discard bit clear, and ``make lockstep-netlist`` their final
 netlists. The result is a count of mismatching cycles, which must be 0, and
 it is delivered with the hand-off.
 
+A second comparison holds the design to release 1.3 as a whole: its
+reference is every RTL file of commit 6951198, lanes included, renamed in the
+same way, on the same tests and seeds, with all output ports compared in each
+cycle. ``make lockstep-release`` compares the base RTL and the ECO revision's
+RTL with the discard bit clear, and ``make lockstep-release-netlist`` the
+final netlists of both revisions, named by ``LOCKSTEP_RELEASE_BASE_NETLIST``,
+``LOCKSTEP_RELEASE_ECO_NETLIST`` and ``LOCKSTEP_RELEASE_LANE_NETLIST`` (by
+default those of ``make lockstep-netlist``). It is the check that a change
+made for power, such as a register that now holds where it used to load, is
+invisible at the ports. ``make lockstep-release-case`` runs it against a
+reference changed by ``tests/cases/lockstep_release.sed`` (one more byte of
+``tkeep`` in the crossbar), where it must fail.
+
 ECO revision
 ------------
 

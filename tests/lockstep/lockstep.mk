@@ -118,3 +118,86 @@ lockstep-case: $(LOCKSTEP_CASE)/reference/cib.sv $(LOCKSTEP)/bench/cib_tb.sv $(L
 	  echo "FAIL  lockstep_reference: the changed reference was not told apart"; \
 	  exit 1; \
 	fi
+
+# Second comparison: against the whole RTL of release 1.3, lanes included, every port in every cycle.
+# The comparison above stays as it is. This one holds every later change of the RTL, such as the
+# clock gates of release 1.4, to the cycle-by-cycle behavior that was signed off at release 1.3.
+.PHONY: lockstep-release lockstep-release-netlist lockstep-release-case
+
+LOCKSTEP_RELEASE := 6951198
+LOCKSTEP_RELEASE_HOME := $(LOCKSTEP)/release
+LOCKSTEP_RELEASE_FILES := $(shell git ls-tree --name-only $(LOCKSTEP_RELEASE) rtl/ 2> /dev/null | sed -n 's|^rtl/||p' | grep '\.sv$$')
+LOCKSTEP_RELEASE_ORDER := $(filter %_pkg.sv,$(LOCKSTEP_RELEASE_FILES)) $(filter-out %_pkg.sv,$(LOCKSTEP_RELEASE_FILES))
+
+# Final netlists for the comparison, by default those of the comparison above
+LOCKSTEP_RELEASE_LANE_NETLIST ?= $(LOCKSTEP_LANE_NETLIST)
+LOCKSTEP_RELEASE_BASE_NETLIST ?= $(LOCKSTEP_BASE_NETLIST)
+LOCKSTEP_RELEASE_ECO_NETLIST ?= $(LOCKSTEP_ECO_NETLIST)
+
+# Make a reference from every RTL file of LOCKSTEP_RELEASE, renamed with the prefix ref_, then a sed script
+# of changes, if any: folder, sed script
+define lockstep_release_reference
+$(1)/cib.sv: tests/lockstep/lockstep.mk $(2)
+	@test -n "$(LOCKSTEP_RELEASE_FILES)" || { echo "No RTL of $(LOCKSTEP_RELEASE) in this clone"; exit 1; }
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for file in $(LOCKSTEP_RELEASE_FILES); do git show $(LOCKSTEP_RELEASE):rtl/$$$$file > $(1)/$$$$file || exit 1; done
+	@names=$$$$(sed -nE 's/^\s*(module|package)\s+([A-Za-z0-9_]+).*/\2/p' $(1)/*.sv | paste -sd'|'); \
+	sed -i -E "s/\b($$$$names)\b/ref_\1/g" $(1)/*.sv
+	$(if $(2),sed -i -f $(2) $(1)/*.sv)
+	@grep -q '^module ref_cib$$$$' $(1)/cib.sv
+	@echo "Reference in $(1): the $(words $(LOCKSTEP_RELEASE_FILES)) RTL files of release $(LOCKSTEP_RELEASE), renamed"
+endef
+
+LOCKSTEP_RELEASE_RTL := $(addprefix $(LOCKSTEP_RELEASE_HOME)/reference/,$(LOCKSTEP_RELEASE_ORDER))
+$(eval $(call lockstep_release_reference,$(LOCKSTEP_RELEASE_HOME)/reference,))
+
+lockstep_release_header = echo "Lockstep comparison against the whole RTL of release $(LOCKSTEP_RELEASE): $(2)" | tee $(1); \
+  printf "%-14s %-9s %4s %8s %11s %-6s %s\n" comparison test seed cycles mismatching bench result | tee -a $(1)
+
+# Compare release 1.3 with the base RTL and with the ECO copy of eco-source, its discard bit left clear
+LOCKSTEP_RELEASE_RESULT := $(LOCKSTEP_RELEASE_HOME)/result.txt
+
+lockstep-release: $(LOCKSTEP_RELEASE_HOME)/reference/cib.sv $(LOCKSTEP)/bench/cib_tb.sv $(ECO_SOURCE)/patched \
+  $(LOCKSTEP)/sim/cells.f
+	@$(call lockstep_release_header,$(LOCKSTEP_RELEASE_RESULT),RTL)
+	@failed=0; runs=0; \
+	$(foreach test,$(LOCKSTEP_TESTS),$(foreach seed,$(LOCKSTEP_SEEDS),\
+	  $(call lockstep_run,release/base,$(LOCKSTEP_RELEASE_RTL),$(RTL),$(test),$(seed),$(LOCKSTEP_RELEASE_RESULT)) \
+	  $(call lockstep_run,release/eco,$(LOCKSTEP_RELEASE_RTL),$(ECO_RTL),$(test),$(seed),$(LOCKSTEP_RELEASE_RESULT)))) \
+	$(call lockstep_total,$(LOCKSTEP_RELEASE_RESULT))
+
+# Compare release 1.3 with the final netlists of both revisions, scan_en held at 0 by the bench and scan_out
+# left out, as in lockstep-netlist
+LOCKSTEP_RELEASE_NETLIST_RESULT := $(LOCKSTEP_RELEASE_HOME)/netlist_result.txt
+
+lockstep-release-netlist: $(LOCKSTEP_RELEASE_HOME)/reference/cib.sv $(LOCKSTEP)/bench/cib_tb.sv $(LOCKSTEP)/sim/cells.f
+	@$(call lockstep_release_header,$(LOCKSTEP_RELEASE_NETLIST_RESULT),final netlists)
+	@failed=0; runs=0; \
+	for netlist in $(LOCKSTEP_RELEASE_BASE_NETLIST) $(LOCKSTEP_RELEASE_ECO_NETLIST) $(LOCKSTEP_RELEASE_LANE_NETLIST); do \
+	  test -f $$netlist || echo "No netlist $$netlist" | tee -a $(LOCKSTEP_RELEASE_NETLIST_RESULT); \
+	done; \
+	$(foreach test,$(LOCKSTEP_TESTS),$(foreach seed,$(LOCKSTEP_NETLIST_SEEDS),\
+	  $(call lockstep_run,release/base_netlist,$(LOCKSTEP_RELEASE_RTL),$(LOCKSTEP_PACKAGES) \
+	    $(LOCKSTEP_RELEASE_BASE_NETLIST) $(LOCKSTEP_RELEASE_LANE_NETLIST),$(test),$(seed),\
+	    $(LOCKSTEP_RELEASE_NETLIST_RESULT),+lockstep_skip_scan) \
+	  $(call lockstep_run,release/eco_netlist,$(LOCKSTEP_RELEASE_RTL),$(LOCKSTEP_PACKAGES) \
+	    $(LOCKSTEP_RELEASE_ECO_NETLIST) $(LOCKSTEP_RELEASE_LANE_NETLIST),$(test),$(seed),\
+	    $(LOCKSTEP_RELEASE_NETLIST_RESULT),+lockstep_skip_scan))) \
+	$(call lockstep_total,$(LOCKSTEP_RELEASE_NETLIST_RESULT))
+
+# Compare a release reference with one deliberate change with the base RTL, where the comparison must fail
+LOCKSTEP_RELEASE_CASE := $(LOCKSTEP_RELEASE_HOME)/case
+$(eval $(call lockstep_release_reference,$(LOCKSTEP_RELEASE_CASE)/reference,tests/cases/lockstep_release.sed))
+
+lockstep-release-case: $(LOCKSTEP_RELEASE_CASE)/reference/cib.sv $(LOCKSTEP)/bench/cib_tb.sv $(LOCKSTEP)/sim/cells.f
+	@rm -f $(LOCKSTEP_RELEASE_CASE)/result.txt $(LOCKSTEP_RELEASE_CASE)/mixed_1.log
+	@failed=0; runs=0; \
+	$(call lockstep_run,release/case,$(addprefix $(LOCKSTEP_RELEASE_CASE)/reference/,$(LOCKSTEP_RELEASE_ORDER)),\
+	  $(RTL),mixed,1,$(LOCKSTEP_RELEASE_CASE)/result.txt) \
+	if [ $$failed -eq 1 ] && grep -q '^LOCKSTEP MISMATCH' $(LOCKSTEP_RELEASE_CASE)/mixed_1.log; then \
+	  echo "pass  lockstep_release: $$(grep -m1 '^LOCKSTEP cycles' $(LOCKSTEP_RELEASE_CASE)/mixed_1.log)"; \
+	else \
+	  echo "FAIL  lockstep_release: the changed release reference was not told apart"; \
+	  exit 1; \
+	fi
