@@ -104,7 +104,10 @@ The top reads a word by address, or sends an empty read for a packet that
 stored no word. An empty read reads no macro and returns zeros with no ECC
 flag (DR-7). The lane corrects single-bit errors, flags double-bit errors per
 group and returns 512 data bits and ``rd_fatal`` from registers at its east
-edge. It writes a word only after the top's free pointer has passed it.
+edge. ``rd_data`` loads only with a read, empty or not, and holds its value
+while ``rd_data_valid`` is low; the top takes it only with ``rd_data_valid``
+(the crossbar's output is written into the egress FIFO only with its valid),
+so no top port changes. It writes a word only after the top's free pointer has passed it.
 
 Lane record (``rec_data[113:0]``):
 
@@ -153,7 +156,7 @@ Port                         Dir     Width  Use
 ``rd_empty``                 in      1      with ``rd_valid``, an empty read
 ``rd_addr``                  in      7      word address
 ``rd_data_valid``            out     1
-``rd_data``                  out     512    corrected data
+``rd_data``                  out     512    corrected data, held while ``rd_data_valid`` is low
 ``rd_fatal``                 out     1      an uncorrectable group in this word
 ``free_ptr``                 in      8      the top's free pointer for this lane
 ``release_count``            in      2      0 to 2 packets released this cycle
@@ -345,6 +348,24 @@ netlist, because the 25 fF macro clock pin gave a 386 ps edge behind ICGx1.
 In the lane they hang from one tap buffer at the clock root. At the top each
 hangs from the nearest branch above the leaves that is reached from the
 clock port through buffers alone, never from behind a register clock gate.
+
+Register clock gates
+--------------------
+
+Synthesis gates every register bank of at least eight bits that shares one
+enable (``SYNTH_CLOCK_GATE_BITS``), with ICGx1 cells whose test enable the
+layout puts on ``scan_en``. A register that loads every cycle, or a bank
+narrower than eight bits, stays on the free-running clock, where a
+flip-flop costs about 2 uW at the workload. Release 1.4 gives such
+registers enables, each from a register or a short cone of registers, and
+none from the decision loop's paths:
+
+* lane read port (``u_read`` of ``cib_lane``): the syndrome stage (512 data
+  and 64 syndrome bits) loads only when the macros were read
+  (``macro_word``), and ``rd_data`` only with a read (``syndrome_valid``),
+  holding between reads. Synthesis adds 136 clock gates to the lane, one for
+  every eight of these 1,088 flip-flops, which now clock on about 14% of
+  cycles at the workload.
 
 
 Resets

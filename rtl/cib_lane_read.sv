@@ -85,9 +85,13 @@ module cib_lane_read (
     end
   end
 
+  // Take the macro word only when the macros were read, so that the stage's clock stands still otherwise.
+  // An empty read leaves it as it was: its data and flags are cleared by syndrome_word below.
   always_ff @(posedge clk) begin
-    syndrome_data <= read_data[511:0];
-    syndrome <= syndrome_next;
+    if (macro_word) begin
+      syndrome_data <= read_data[511:0];
+      syndrome <= syndrome_next;
+    end
   end
 
   // Correct single errors and flag double errors per group
@@ -101,7 +105,9 @@ module cib_lane_read (
     );
   end
 
-  // Return zeros and no flags for an empty read
+  // Return zeros and no flags for an empty read.
+  // rd_data loads only with a read, valid or empty, and holds while rd_data_valid is low: the top takes it
+  // only with rd_data_valid, so that its clock gate opens on reads alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_data_valid <= 1'b0;
@@ -117,7 +123,9 @@ module cib_lane_read (
   end
 
   always_ff @(posedge clk) begin
-    rd_data <= corrected_data & {512{syndrome_word}};
+    if (syndrome_valid) begin
+      rd_data <= corrected_data & {512{syndrome_word}};
+    end
   end
 
 endmodule

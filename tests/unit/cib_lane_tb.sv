@@ -109,6 +109,8 @@ module cib_lane_tb;
   int      race_hits = 0;
   int      double_releases = 0;
   int      double_credits = 0;
+  logic [511:0] held_data;
+  int      held_cycles = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -332,6 +334,14 @@ module cib_lane_tb;
       end else if (ev_ecc_corrected || ev_ecc_uncorrectable || rd_fatal) begin
         fail("ECC flag without read data");
       end
+      // The read data register loads only with a read, so that its clock gate stays shut in between
+      if (!rd_data_valid && !$isunknown(held_data)) begin
+        held_cycles++;
+        if (rd_data !== held_data) begin
+          fail($sformatf("read data changed without rd_data_valid: %h, held %h", rd_data, held_data));
+        end
+      end
+      held_data = rd_data;
       if (read_queue.size() > 0 && read_queue[0].sample_cycle < cycle) begin
         fail("read data missing");
         void'(read_queue.pop_front());
@@ -862,8 +872,13 @@ module cib_lane_tb;
     check_counts("random gaps", sent, sent, 0, 0, 0, 0);
 
     if (errors == 0) begin
-      $display("cib_lane_tb PASS at cycle %0d, bypass race %0d, double releases %0d, double credits %0d",
-        cycle, race_hits, double_releases, double_credits);
+      if (held_cycles == 0) begin
+        fail("read data was never seen held between reads");
+      end
+    end
+    if (errors == 0) begin
+      $display("cib_lane_tb PASS at cycle %0d, bypass race %0d, double releases %0d, double credits %0d, held %0d",
+        cycle, race_hits, double_releases, double_credits, held_cycles);
       $finish;
     end else begin
       $fatal(1, "cib_lane_tb FAIL with %0d errors", errors);
