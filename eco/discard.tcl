@@ -1,5 +1,6 @@
 # Discard ECO on the spare cells of the routed top
 
+source $::env(LAYOUT_COMMANDS_TCL)
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -107,7 +108,8 @@ proc join_net {iterm net} {
 }
 
 # Time the design in functional mode at the slow corner, so that routing goes by slack and late gates
-# take fast spares, and at the fast corner, where hold binds
+# take fast spares, and at the fast corner, where hold binds. The mode is named before the constraints
+# are read, so that the shift mode can join it for the repairs (time_both_modes below).
 define_corners slow fast
 foreach lib $::env(ECO_LIBS) {
   read_liberty -corner slow $lib
@@ -116,6 +118,8 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
+set_mode func
+set ::SIGNOFF_MODE func
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -626,25 +630,107 @@ if {$violations > 0} {
   utl::error ECO 13 "$violations routing violations are left, see $drc_report."
 }
 
+# From here on the repairs time what the router left: the extraction of the detailed routes (the
+# project's extract_for_timing, which prices every net, where the router's own look after its edits
+# prices only a selection), in both modes. The shift mode's constraints are read into a mode of their
+# own, with a scene at each corner. Margins are given in ps and the session's time unit is the
+# libraries', so each is changed to that unit before it is compared.
+proc time_both_modes {} {
+  set ::SIGNOFF_MODE shift
+  read_sdc -mode shift $::env(ECO_SDC)
+  unset ::SIGNOFF_MODE
+  define_scene shift_slow -mode shift -liberty $::env(ECO_LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(ECO_FAST_LIBS)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+time_both_modes
+set scenes [lmap scene [sta::scenes] {$scene name}]
+puts "Timing scenes of the repairs: $scenes"
+
+proc ps_in_units {ps} {
+  return [sta::time_sta_ui [expr {$ps * 1e-12}]]
+}
+
+proc units_in_ps {time} {
+  return [expr {[sta::time_ui_sta $time] / 1e-12}]
+}
+
+proc extract_routes {} {
+  extract_for_timing $::env(ECO_RCX_RULES)
+}
+
+# The worst end of each pin under a margin in ps, over the scenes: a list of {name slack scene pin}, worst
+# first, in ps
+proc ends_under {delay margin scenes} {
+  set worst [dict create]
+  foreach scene $scenes {
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max [ps_in_units $margin] \
+      -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      set full [get_full_name [$path_end pin]]
+      set slack [expr {[$path_end slack] / 1e-12}]
+      if {![dict exists $worst $full] || $slack < [lindex [dict get $worst $full] 0]} {
+        dict set worst $full [list $slack $scene [$path_end pin]]
+      }
+    }
+  }
+  set ends {}
+  dict for {full entry} $worst {
+    lassign $entry slack scene pin
+    lappend ends [list $full $slack $scene $pin]
+  }
+  return [lsort -real -index 1 $ends]
+}
+
+# The worst setup and hold slack of each scene, in ps
+proc scene_slacks {scenes} {
+  set figures {}
+  foreach scene $scenes {
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+      if {$path_end eq ""} {
+        lappend figures $scene $delay none
+      } else {
+        lappend figures $scene $delay [list [expr {[$path_end slack] / 1e-12}] [get_full_name [$path_end pin]]]
+      }
+    }
+  }
+  return $figures
+}
+
+# The free spare of a function nearest to a point, and its distance in um, without taking it
+proc nearest_free {function point} {
+  set best ""
+  set best_distance 0
+  if {[dict exists $::free $function]} {
+    foreach inst [dict get $::free $function] {
+      set gap [distance [center $inst] $point]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $inst
+        set best_distance $gap
+      }
+    }
+  }
+  return [list $best [expr {$best_distance / double($::dbu)}]]
+}
+
 # Recover setup on ends that the edit left under ECO_SETUP_MARGIN ps: where the hold buffers of the base
 # stand in front of such an end and its hold slack covers them, the end takes the net in front of them,
 # and the buffers stay in place with their outputs open
+extract_routes
 set bypassed 0
-set ends {}
-foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}] \
-  -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-  lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] / 1e-12}] [$path_end pin]]
-}
+set ends [ends_under max $::env(ECO_SETUP_MARGIN) $scenes]
 if {[llength $ends] > 0} {
   eco_route_open
   foreach end $ends {
-    lassign $end full slack end_pin
+    lassign $end full slack scene end_pin
     set inst [$block findInst [file dirname $full]]
     if {$inst eq "NULL"} {
       continue
     }
     set iterm [$inst findITerm [file tail $full]]
-    set hold [get_property $end_pin slack_min]
+    set hold [units_in_ps [get_property $end_pin slack_min]]
     set net [$iterm getNet]
     set chain {}
     while {$hold - [llength $chain] * $::env(ECO_HOLD_BUFFER_DELAY) - $::env(ECO_HOLD_BUFFER_DELAY) >= \
@@ -658,7 +744,7 @@ if {[llength $ends] > 0} {
       set net [pin_net $driver A]
     }
     if {[llength $chain] == 0} {
-      puts [format "Setup %.2f ps at %s: no hold buffer to take off" $slack $full]
+      puts [format "Setup %.2f ps at %s (%s): no hold buffer to take off" $slack $full $scene]
       continue
     }
     join_net $iterm $net
@@ -671,7 +757,7 @@ if {[llength $ends] > 0} {
       }
       incr bypassed
     }
-    puts [format "Setup %.2f ps at %s, hold %.2f ps: %s taken off" $slack $full $hold \
+    puts [format "Setup %.2f ps at %s (%s), hold %.2f ps: %s taken off" $slack $full $scene $hold \
       [lmap buffer $chain {$buffer getName}]]
   }
   set violations [eco_route_finish $drc_report]
@@ -679,26 +765,28 @@ if {[llength $ends] > 0} {
     write_db $::env(ECO_DB).failed
     utl::error ECO 17 "$violations routing violations are left after the setup recovery, see $drc_report."
   }
+  extract_routes
 }
 
-# Mend hold with spare delay cells: each end that misses hold by more than ECO_HOLD_MARGIN ps gets the
-# nearest free delay cell in front of it, and the router takes the new nets. Nothing else pads hold.
+# Mend hold with spare delay cells: each end under ECO_HOLD_MARGIN ps of hold slack in any scene of
+# either mode (FF binds) gets the nearest free delay cell in front of it, the router takes the new nets,
+# and the routes are extracted and timed again. Nothing else pads hold.
 set hold_cells 0
+set hold_before [scene_slacks $scenes]
 for {set round 0} {$round < 3} {incr round} {
-  set misses {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] \
-    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-    lappend misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] / 1e-12}]]
-  }
+  set misses [ends_under min $::env(ECO_HOLD_MARGIN) $scenes]
+  puts "Hold round $round: [llength $misses] ends under $::env(ECO_HOLD_MARGIN) ps on the extracted routes"
   if {[llength $misses] == 0} {
     break
   }
   eco_route_open
+  set padded_now 0
   foreach miss $misses {
-    lassign $miss full slack
+    lassign $miss full slack scene
     set inst [$block findInst [file dirname $full]]
     if {$inst eq "NULL"} {
-      utl::error ECO 15 "Hold miss at $full, which is no instance pin."
+      puts [format "Hold %.2f ps at %s (%s): a port, which no spare delay cell pads" $slack $full $scene]
+      continue
     }
     set iterm [$inst findITerm [file tail $full]]
     set delay [take_spare HB1xp67 [center $inst] 0]
@@ -706,16 +794,43 @@ for {set round 0} {$round < 3} {incr round} {
     join_net [$delay findITerm A] [$iterm getNet]
     join_net [$delay findITerm Y] $padded
     join_net $iterm $padded
-    lappend report [list "hold $full" HB1xp67 [$delay getName] [[$delay getMaster] getName] \
-      [expr {[distance [center $delay] [center $inst]] / double($dbu)}] 0]
-    puts [format "Hold %.2f ps at %s: %s in front" $slack $full [$delay getName]]
+    set gap [expr {[distance [center $delay] [center $inst]] / double($dbu)}]
+    lappend report [list "hold $full" HB1xp67 [$delay getName] [[$delay getMaster] getName] $gap 0]
+    puts [format "Hold %.2f ps at %s (%s): %s in front, %.2f um away" $slack $full $scene [$delay getName] $gap]
     incr hold_cells
+    incr padded_now
+  }
+  if {$padded_now == 0} {
+    break
   }
   set violations [eco_route_finish $drc_report]
   if {$violations > 0} {
     write_db $::env(ECO_DB).failed
     utl::error ECO 16 "$violations routing violations are left after hold repair, see $drc_report."
   }
+  extract_routes
+}
+
+# Check the result on the extracted routes: the worst setup and hold of each scene, and each end left
+# under the hold margin with the free delay cell nearest to it
+set hold_after [scene_slacks $scenes]
+foreach {scene delay entry} $hold_after {
+  puts [format "After the repairs, %s %s: %s" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $entry]
+}
+set hold_left {}
+foreach miss [ends_under min $::env(ECO_HOLD_MARGIN) $scenes] {
+  lassign $miss full slack scene
+  set inst [$block findInst [file dirname $full]]
+  if {$inst eq "NULL"} {
+    lappend hold_left [format "%s %.2f ps (%s), a port" $full $slack $scene]
+    continue
+  }
+  lassign [nearest_free HB1xp67 [center $inst]] spare gap
+  lappend hold_left [format "%s %.2f ps (%s), nearest free HB1xp67 %s" $full $slack $scene \
+    [expr {$spare eq "" ? "none" : [format "%s at %.2f um" [$spare getName] $gap]}]]
+}
+foreach left $hold_left {
+  puts "Hold under $::env(ECO_HOLD_MARGIN) ps left: $left"
 }
 
 # Report the binding: each cone gate, its spare and the distance from the mean of its pins
@@ -795,6 +910,17 @@ foreach {label value} [list "cone gates bound to spares" [dict size $bound] "spa
 }
 dict for {layer shapes} $layers {
   puts $figures "changed shapes on $layer: $shapes"
+}
+foreach {label list} [list "before the hold repair" $hold_before "after the repairs" $hold_after] {
+  foreach {scene delay entry} $list {
+    lassign $entry slack pin
+    puts $figures [format "%s %s, %s: %s" [expr {$delay eq "max" ? "setup" : "hold"}] $label $scene \
+      [expr {$entry eq "none" ? "none" : [format "%.2f ps at %s" $slack $pin]}]]
+  }
+}
+puts $figures "ends under the hold margin left: [llength $hold_left]"
+foreach left $hold_left {
+  puts $figures "  $left"
 }
 close $figures
 if {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] + [dict get $counts moved] > 0} {

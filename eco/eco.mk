@@ -40,9 +40,17 @@ $(ECO_CONES): eco/discard_cones.sv eco/discard_cones.sdc tools/eco_cones.tcl too
 # A late gate takes an SLVT spare unless another spare is nearer by more than ECO_VT_REACH um. A new net
 # over ECO_BUFFER_SPAN um gets a spare buffer within ECO_BUFFER_REACH um of its driver and the wider
 # wires of M6 and M7 (6 ps more on the loop than M5 to M7). Spare delay cells pad every end under
-# ECO_HOLD_MARGIN ps of hold slack, which covers the spread between the router's extraction and sign-off's.
+# ECO_HOLD_MARGIN ps of hold slack on the extraction of the detailed routes (ECO_RCX_RULES, every net
+# priced), timed in the func and shift modes at SS and FF (DR-44). The margin is kept for the spread
+# between that view and sign-off's. On paths of one clock it is small: the scan input behind
+# discard_set read 2.2 ps there and 2.4 ps at sign-off. It does not cover the lite_clk to clk
+# crossings, whose clock paths share nothing: the CONTROL bit's spare flop reads 18.2 ps there and
+# 7.8 ps at sign-off, which times clk's port and tree at FF 9 ps later.
+ECO_BUFFER_SPAN := 40
+ECO_BUFFER_REACH := 15
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=40 ECO_BUFFER_REACH=15 ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_DELAY=15 ECO_HOLD_GUARD=10
+  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=$(ECO_BUFFER_SPAN) ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_DELAY=15 ECO_HOLD_GUARD=10 \
+  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 eco: $(ECO_RESULTS)/5_route.odb
 
