@@ -212,12 +212,13 @@ $(TOP)/report_classes.txt: $(TOP_RESULTS)/6_final.odb $(TOP)/constraints.sdc flo
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(call top_libs,slow)" REPORT_PARASITICS=extract)
 
 # Spare cells of each revision: count, area, leakage and the clock power of the spare flops at the
-# typical corner, as the power check takes it
+# typical corner, as the power check takes it, and for each unit of the top the largest and the mean
+# distance from its cells to the nearest free spare of each function, against the ECO's buffer reach
 define spare_report
-$(1)/report_spares.txt: $(2)/6_final.odb $(TOP)/constraints.sdc flow/scripts/report_spares.tcl
+$(1)/report_spares.txt: $(2)/6_final.odb $(TOP)/constraints.sdc flow/scripts/report_spares.tcl flow/scripts/picture_units.tcl
 	$$(call layout_script,flow/scripts/report_spares.tcl,$(1)/report_spares.log,REPORT_DB=$(2)/6_final.odb \
 	  REPORT_SDC=$(TOP)/constraints.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$$(call top_libs,typical)" \
-	  REPORT_FILE=$$@ REPORT_CLOCK=clk REPORT_VOLTS=0.7)
+	  REPORT_FILE=$$@ REPORT_CLOCK=clk REPORT_VOLTS=0.7 REPORT_REACH=$(ECO_BUFFER_REACH))
 endef
 
 # Stage DEF and pictures
