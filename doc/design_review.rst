@@ -14,7 +14,8 @@ engine. DR-27 comes from a read of release 1.1's flow and specification,
 and DR-28 to DR-30 from a read of release 1.2. DR-31 to DR-43 come from a
 review of the spare cell plan and the metal-only ECO method of release 1.3,
 made from the requirements and the specification's sections "Spare cells"
-and "The discard ECO" alone.
+and "The discard ECO" alone. DR-44 and DR-45 come from the read of release
+1.3 (its findings R-14 and R-15).
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -416,9 +417,9 @@ margin was wrong, or a rare sequence misbehaves.
      - The specification gives the grid's reach (about 24 um across the
        band and 14 um along it) and its functions. A change in another
        place, or one that needs many ``AOI21``, ``OAI22`` or ``AO22``, takes
-       them from the dense clusters or maps them to NAND and NOR. Still
-       open: no map of each cell's distance to the nearest spare of each
-       function is made.
+       them from the dense clusters or maps them to NAND and NOR. The map of
+       each cell's distance to the nearest spare of each function, open
+       here, is made since DR-45.
      - The specification's "Spare cells" section
    * - DR-38
      - minor
@@ -478,3 +479,71 @@ margin was wrong, or a rare sequence misbehaves.
        specification and README give them. The layout target check counts
        the spares in the SLVT share.
      - ``make report-spares``, ``make layout-targets`` (run record 013)
+   * - DR-44
+     - minor
+     - The ECO's hold repair pads every end under 5 ps, but in release 1.3 it
+       found none, while the extraction of its routed result read +2.2 ps
+       at FF in both modes (flat timing and the hand-off timing) and
+       sign-off +2.4 ps. The end is the scan input of
+       ``u_read_engine.more``, behind ``discard_set``. Its net is the ECO's
+       own edit: ``discard_set``'s output moves to a new net that takes its
+       scan successor's input straight, where the base's path ran through
+       five buffers and inverters (53 ps at FF, 56.4 ps of hold slack). The
+       two clock leaf nets are the base's, wires included, so the router's
+       rewiring (373 nets changed for the 119 edited) plays no part. The
+       repair asked the timer for ends under ``5e-12`` in the session's
+       unit, which is the libraries' ps, so it looked for ends under 0 ps,
+       and it timed only the router's own look after the edits, which
+       prices a selection of nets, and only the ``func`` mode.
+     - The ECO changes its margins to the session's unit before it compares
+       them. From the setup recovery on, it times the extraction of the
+       detailed routes (``extract_for_timing``, every net priced) in the
+       ``func`` and ``shift`` modes at SS and FF, each mode with its own
+       constraints, pads every end under 5 ps in any of the four with the
+       nearest free spare ``HB1xp67``, routes the pad, and extracts and
+       times again. It writes the worst setup and hold of each mode and
+       corner, and any end left under 5 ps with the nearest free delay cell,
+       to ``eco_figures.txt``. On the release base it padded the one end,
+       2.18 ps on its extraction, with ``spare_decision_1_hb1xp67_0`` (SLVT,
+       4.4 um away); its extraction then read 8.9 ps at FF in both modes, at
+       the scan input of ``spare_decision_0_flop``, and setup 16.9 ps at SS.
+       Sign-off hold of ``cib_eco`` went from +2.4 to +7.8 ps at FF in both
+       modes, now at ``D`` of the CONTROL bit's spare flip-flop (the scan
+       input of ``u_read_engine.more`` from +2.4 to +16.6 ps), and setup
+       stayed at +17.1 ps. The frozen counts stay 0, with the base layers
+       unchanged, 375 nets' wiring changed, and the loop keeps 59.4 ps.
+       Still open: the margin does not cover the ``lite_clk`` to ``clk``
+       crossings, where sign-off reads the CONTROL bit's flip-flop at
+       7.8 ps and the ECO's view 18.2 ps.
+     - ``eco_figures.txt`` of ``make eco``; sign-off ``slack``,
+       ``electrical`` and ``frozen`` of ``cib_eco``; flat timing of the ECO
+       revision (``make flat-timing REVISION=eco``: hold 8.9 ps at FF in
+       both modes); ``make report-loop``
+   * - DR-45
+     - minor
+     - The spare grid's reach was one figure for the band, and no map of each
+       cell's distance to a spare was made (DR-37). The crossbar cells west
+       of the band, the egress FIFO's logic on the east and the register
+       block lie outside the grid's column, so a second change there could
+       find its functions beyond the ECO's buffer reach with nothing to
+       tell.
+     - ``report_spares.tcl`` gives, for each unit of the top (order queue,
+       read engine, crossbar, egress FIFO, register block and top glue),
+       the largest and the mean distance from its cells to the nearest free
+       spare of each function, and the share of its cells over
+       ``ECO_BUFFER_REACH`` (15 um). Cells take their units as the pictures
+       give them: by their names where synthesis kept a unit's prefix, else
+       by the named cells in their fan-out and fan-in, and port and scan
+       buffers, the clock tree and unlinked cells are the top glue. The
+       script finds units, spares and functions by query. On the ECO
+       revision the cells of the band's units lie up to 34 to 49 um from
+       the nearest free ``NAND2x1`` (mean 11 to 29 um), and up to 59 to
+       80 um from an ``AOI21x1``. Over 15 um from a ``NAND2x1`` lie 97% of
+       the egress FIFO's cells, 79% of the crossbar's, 60% of the order
+       queue's, 53% of the register block's and 27% of the read engine's.
+       The specification's "Reach" gives the map and where a second change
+       of the rule's size would not find its functions within the buffer
+       reach: the egress FIFO, the crossbar, the order queue and the top
+       glue, and ``AOI21``, ``OAI22`` and ``AO22`` nearly everywhere.
+     - ``make report-spares`` on both revisions
+       (``build/cib/report_spares.txt``, ``build/cib_eco/report_spares.txt``)

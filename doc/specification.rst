@@ -886,9 +886,10 @@ The spares are sized from that mix, not from a cell target:
   cells where no dense cluster stands, holds 64 gates for it, and the dense
   clusters keep 91 more once the rule has taken its 59. The grid has no
   ``AOI21x1``, ``OAI22x1`` or ``AO22x1``, so such a change maps those to
-  NAND and NOR or takes them from the dense clusters. The grid reaches the
-  band's cells (``x`` 101 to 141 um) within about 24 um across and 14 um
-  along it.
+  NAND and NOR or takes them from the dense clusters. The grid was planned
+  to reach the band's cells (``x`` 101 to 141 um) within about 24 um across
+  and 14 um along it. The map of `Reach`_ measures it: the cells of the
+  band's units lie up to 34 to 49 um from the nearest ``NAND2x1``.
 - The rule needs one flip-flop. Every cluster has one, so that a new
   register of any change finds one within reach, and a buffer and a delay
   cell for hold repair.
@@ -957,6 +958,96 @@ makes every spare cell ``FIRM``, so that no later placement moves it, and
 the flip-flops ``dont_touch`` as well, once the scan stitching has wired
 them. The clock tree builder still connects a ``dont_touch`` flip-flop's
 clock pin to its leaf.
+
+Reach
+-----
+
+``make report-spares`` maps the spares' reach on each revision
+(``build/cib/report_spares.txt``, ``build/cib_eco/report_spares.txt``). For
+each unit of the top it gives the largest and the mean distance from the
+unit's cells to the nearest free spare of each function, and the share of
+its cells farther than the ECO's buffer reach (``ECO_BUFFER_REACH`` in
+``eco/eco.mk``, 15 um). Distances are Manhattan, between cell centers, as
+the ECO measures them. A spare is free while every input but its clock and
+scan pins stays on its cluster's tie net. The functions are the masters'
+names without their threshold voltage, and "any buffer" takes the nearest
+of ``BUFx2``, ``BUFx4`` and ``BUFx12f``, as the ECO's buffer rule does.
+
+Synthesis is flat, so most cells have lost their unit's name. A cell takes
+its unit as the layout pictures give it (``flow/scripts/picture_units.tcl``):
+
+- by its name where synthesis kept a unit's prefix (registers, macros and
+  instantiated cells): ``u_order_queue``, ``u_read_engine``,
+  ``u_crossbar``, ``u_egress_fifo`` and ``u_control``, the register block
+  with its AXI4-Lite slave and reset;
+- otherwise by the units of the named cells in its fan-out and fan-in, up
+  to eight levels out at half weight a level, fan-out first on a tie;
+- port buffers, scan buffers, the clock tree and the cells that link to no
+  unit (such as buffers between ports and lane pins) are the top glue.
+
+Lanes, macros, fill, taps and the spares themselves are left out. The script
+finds units, spares and functions by query, so it holds for a base laid out
+again.
+
+The ECO revision's map is what a second change finds. Its figures, largest
+and mean in um, then the share of the unit's cells farther than 15 um:
+
+==============  ======  =========  =========  =========  =========  =========  ==============
+Unit            Cells   NAND2x1    AOI21x1    Any        HB1xp67    SDFHx1     Over 15 um:
+                                              buffer                           NAND2, AOI21,
+                                                                               buffer
+==============  ======  =========  =========  =========  =========  =========  ==============
+order queue     6,526   37 / 17    70 / 42    48 / 17    36 / 17    35 / 17    60, 97, 61%
+read engine     17,113  39 / 11    68 / 23    64 / 17    38 / 12    38 / 11    27, 63, 40%
+crossbar        6,721   46 / 21    77 / 32    72 / 26    46 / 21    46 / 21    79, 88, 81%
+egress FIFO     9,056   49 / 29    80 / 39    77 / 35    47 / 28    47 / 28    97, 98, 98%
+register block  3,847   36 / 16    59 / 16    68 / 16    35 / 13    35 / 16    53, 56, 55%
+top glue        6,613   142 / 46   167 / 57   169 / 52   140 / 46   140 / 46   72, 86, 77%
+==============  ======  =========  =========  =========  =========  =========  ==============
+
+``NOR2x1``, ``AOI22x1`` and ``XOR2x1`` read within 4 um of ``NAND2x1``,
+and ``OAI22x1`` and ``AO22x1`` within 3 um of ``AOI21x1``, which stand in
+the dense clusters alone. ``INVx2`` and ``OAI21x1``, which the rule takes
+from the decision and register clusters, lie up to 18 um farther than
+``NAND2x1`` from the cells of the order queue, read engine, crossbar and
+egress FIFO. The register block's cells lie up to 57 um from the nearest
+free ``INVx2``, and 59 um on average and 83 um at most from the nearest
+free ``OAI21x1``. On the base, before the rule
+takes its spares, the other gates, the delay cell and the flip-flop read
+within 4 um and 3 points of these figures but in the register block (35%
+of its cells over 15 um from a ``NAND2x1``), and the nearest buffer was at
+most 38 um from a read engine cell, 47 um from a crossbar cell and 48 um
+from an egress FIFO cell.
+
+Where a second change of the rule's size (about 60 gates, some of its nets
+over ``ECO_BUFFER_SPAN``, 40 um) would not find its functions within the
+ECO's buffer reach of 15 um:
+
+- The egress FIFO: 95 to 100% of its cells, for every function. Its logic
+  spreads over ``x`` 106 to 147 um, east of the grid's column at 117 um
+  and up to the macro column. The nearest spare of a gate function lies 27
+  to 31 um away on average and up to 46 to 65 um, and 80 um for
+  ``AOI21x1``, ``OAI22x1`` and ``AO22x1``.
+- The crossbar: 78 to 95% of its cells. Its gates lie 21 to 24 um away on
+  average and up to 45 to 64 um, and the nearest buffer up to 72 um.
+- The order queue: 57 to 62% of its cells for the grid's functions, and 97
+  to 100% for ``AOI21x1``, ``OAI22x1``, ``AO22x1``, ``BUFx4`` and
+  ``BUFx12f``.
+- The top glue: the cells in the lane column's channels lie up to 140 um
+  from any spare, beyond every reach.
+- The read engine keeps 63 to 73% of its cells within 15 um of the grid's
+  functions, and the register block about half of its cells, but none for
+  ``OAI21x1``. There ``AOI21x1``, ``OAI22x1`` and ``AO22x1`` lie beyond
+  15 um for 63 to 64% and 38 to 56% of the cells.
+
+Nowhere in the top do the spares reach every cell: in every unit some cells
+lie 34 um or more from the nearest gate of each function, so a gate bound
+for them leaves a new net near or over 40 um. Such a net takes a buffer
+within 15 um of the gate's spare, which the 27 um pitch of the grid makes
+the cluster's own single ``BUFx2``. A change of the rule's size that lands
+in the egress FIFO, the crossbar or the order queue should therefore expect
+long nets without a spare buffer in reach, and map ``AOI21``, ``OAI22`` and
+``AO22`` to NAND and NOR.
 
 
 The discard ECO
@@ -1120,14 +1211,28 @@ masks. ``eco/discard.tcl`` edits the routed base top:
    and the two tie cells stay in place, disconnected from the rule.
 6. The router routes the nets that the edit changed. No cell is added,
    removed, resized or moved, and no fill cell changes.
-7. Each end that the edit left under 5 ps of setup slack, and that the base's
-   hold buffers stand in front of, takes the net in front of them where its
-   hold slack at FF covers 15 ps for each buffer and keeps 10 ps. The buffers
-   stay in place with their outputs open, and the router takes the change.
-8. Each end that then has less than 5 ps of hold slack, at SS or FF, gets
-   the nearest free spare ``HB1xp67`` in front of it, and the router takes
-   the new nets. Nothing else pads hold, and no diode is added (the kit has
-   no antenna rules).
+7. From here on the ECO times the extraction of the detailed routes, every
+   net priced as the project's reports extract them
+   (``extract_for_timing``), in the ``func`` and ``shift`` modes at SS and
+   FF. The router's own timing after an edit prices only a selection of
+   nets. Each end that the edit left under 5 ps of setup slack, and that
+   the base's hold buffers stand in front of, takes the net in front of
+   them where its hold slack covers 15 ps for each buffer and keeps 10 ps.
+   The buffers stay in place with their outputs open, and the router takes
+   the change.
+8. Each end that then has less than 5 ps of hold slack in any of the four
+   views gets the nearest free spare ``HB1xp67`` in front of it. The router
+   takes the new nets, and the routes are extracted and timed again, for
+   up to three rounds. The ECO then writes the worst setup and hold of each
+   view, and every end still under 5 ps with the free delay cell nearest to
+   it, to ``eco_figures.txt``. Nothing else pads hold, and no diode is
+   added (the kit has no antenna rules). The margin of 5 ps is kept for the
+   spread between this view and sign-off's. On paths of one clock it is
+   small: at the release 1.3 ECO's worst hold end they read 2.2 and 2.4 ps
+   (DR-44). On the ``lite_clk`` to ``clk`` crossings, whose clock paths
+   share nothing, it is not: sign-off times ``clk``'s port and tree at FF
+   9 ps later, and reads the CONTROL bit's spare flip-flop at 7.8 ps where
+   the ECO reads 18.2 ps.
 
 ``build/cib_eco/eco_binding.txt`` lists each gate with the spare that it
 took and the distance from the mean place of its pins, and
@@ -1154,7 +1259,10 @@ Release                        Added  Removed  Resized  Moved  Added or moved
 Most of release 1.2's resized cells are threshold swaps, since its ECO top
 has 1,832 more SLVT cells than the base. Release 1.3's ECO takes 59 spare
 gates, 9 spare buffers and one spare flip-flop, and the router changed the
-wiring of 373 nets on M2 to M7, 119 of them edited by the ECO.
+wiring of 373 nets on M2 to M7, 119 of them edited by the ECO. With the
+hold repair of DR-44 on the same base, it also takes one spare
+``HB1xp67``, in front of the scan input of ``u_read_engine.more``, and
+edits 120 nets, and the router changes the wiring of 375.
 ``eco/README.rst`` gives the steps, ``runs/signoff/cib_eco.txt`` the
 sign-off's figures for release 1.3, and run records 008, 010 and 012 those
 of the earlier releases.

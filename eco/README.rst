@@ -271,15 +271,29 @@ cells" and "Metal-only edit" give the method. In short, the script:
    their pins;
 #. drives each new net over 40 um from the strongest free spare buffer
    within 15 um of its driver, on M6 and M7;
-#. routes the changed nets, takes the base's hold buffers off each end left
-   under 5 ps of setup slack where its hold slack allows, and pads every end
-   under 5 ps of hold slack with the nearest free spare delay cell, routing
-   after each step;
+#. routes the changed nets, then times the extraction of the detailed
+   routes (``extract_for_timing``, every net priced) in the ``func`` and
+   ``shift`` modes at SS and FF: it takes the base's hold buffers off each
+   end left under 5 ps of setup slack where its hold slack allows, and pads
+   every end under 5 ps of hold slack with the nearest free spare delay
+   cell, routing, extracting and timing again after each step, and writes
+   the worst setup and hold of each mode and corner;
 #. counts the cells added, removed, resized and moved against the start,
    which must all be 0, and the nets and layers whose wiring changed.
 
-``build/cib_eco/eco_binding.txt`` lists each cone gate with its spare and the
-distance from its pins, and ``build/cib_eco/eco_figures.txt`` the counts.
+``build/cib_eco/eco_binding.txt`` lists each cone gate and hold delay cell
+with its spare and the distance from its pins, and
+``build/cib_eco/eco_figures.txt`` the counts, the worst setup and hold of
+each mode and corner before and after the hold repair, and any end left
+under 5 ps of hold slack with the free delay cell nearest to it.
+
+Release 1.3's ECO asked the timer for the ends under ``5e-12`` in the
+session's unit, which is the libraries' ps, so it looked for ends under 0 ps,
+and it timed the router's own extraction after the edits, which prices only a
+selection of nets. It found no end to pad, and left the scan input of
+``u_read_engine.more`` at 2.2 ps on its own extraction and 2.4 ps at sign-off
+(DR-44). The margins are now changed to the session's unit before they are
+compared.
 ``hold_set``, its input gate and the two tie cells of the base stay in place,
 and ``hold_set`` stays in its scan chain. The chain list of the ECO is the
 base's.
@@ -289,21 +303,30 @@ cells, removed 3, moved 1 and resized 2,463, most of them by threshold swaps
 (run record 012).
 
 Figures of the release 1.3 ECO, from ``build/cib_eco/eco_figures.txt``,
-``eco_binding.txt`` and the ECO's log in the clean run of commit 6951198:
+``eco_binding.txt`` and the ECO's log in the clean run of commit 6951198,
+and of the ECO with the hold repair of DR-44 on the same base (``make
+final-eco NUM_CORES=4``). Up to the hold repair both runs bind, buffer and
+route the same.
 
-=============================================  ==================================
-Figure                                         ECO
-=============================================  ==================================
-cells added, removed, resized, moved           0, 0, 0, 0
-cone gates bound to spares                     59, the 41 of the loop all SLVT
-distance from the mean of a gate's pins        6.8 um on average, 38.0 um at most
-CONTROL bit 8 register                         ``spare_registers_1_flop``, 16.5 um
+=============================================  ======================================  ======================================
+Figure                                         Release 1.3                             With DR-44
+=============================================  ======================================  ======================================
+cells added, removed, resized, moved           0, 0, 0, 0                              0, 0, 0, 0
+cone gates bound to spares                     59, the 41 of the loop all SLVT         the same
+distance from the mean of a gate's pins        6.8 um on average, 38.0 um at most      the same
+CONTROL bit 8 register                         ``spare_registers_1_flop``, 16.5 um     the same
                                                from ``read_data[8]``
-spare buffers on long nets                     9 (6 ``BUFx12f`` at the head
+spare buffers on long nets                     9 (6 ``BUFx12f`` at the head            the same
                                                records)
-spare delay cells for hold                     0
-base hold buffers taken off late ends          0
-nets edited, nets whose wiring changed         119, 373 (M2 to M7 and their vias)
-clock tree, pins, pin order, outline           unchanged
-routing violations                             0
-=============================================  ==================================
+spare delay cells for hold                     0                                       1, ``spare_decision_1_hb1xp67_0``
+                                                                                       (SLVT), 4.4 um from
+                                                                                       ``u_read_engine.more``
+base hold buffers taken off late ends          0                                       0
+hold at FF on extracted routes, both modes     not timed (2.2 ps at the scan input     8.9 ps at ``spare_decision_0_flop``
+                                               of ``u_read_engine.more``, read         (2.2 ps before the repair)
+                                               afterwards)
+setup at SS on extracted routes                not timed (16.9 ps, read afterwards)    16.9 ps
+nets edited, nets whose wiring changed         119, 373 (M2 to M7 and their vias)      120, 375 (M2 to M7 and their vias)
+clock tree, pins, pin order, outline           unchanged                               unchanged
+routing violations                             0                                       0
+=============================================  ======================================  ======================================
