@@ -264,7 +264,7 @@ signoff: layout final-eco report-spares
 	signoff run $(SIGNOFF_FLAGS) signoff/cib_eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
-	$(MAKE) --no-print-directory lockstep lockstep-netlist || status=1; \
+	$(MAKE) --no-print-directory lockstep lockstep-netlist lockstep-release lockstep-release-netlist || status=1; \
 	exit $$status
 
 # Time a level's netlist and SPEF in a fresh session: level, mode, corner, folder of the netlist and SPEF,
