@@ -31,3 +31,14 @@ $(SIMULATOR) sim -nospecify --threads $(SIMULATION_THREADS) --seed $(SIMULATION_
   $(3) --top $(2) 2>&1 | tee $(4); \
 test $${PIPESTATUS[0]} -eq 0
 endef
+
+# Run a netlist with the cell models and dump every signal, the cells' pins included, to a VCD for power:
+# folder, top, files, VCD, log. The simulator's time precision is raised to 100 fs for the run, so that a
+# half period of 0.4545 ns stays exact: at the locked bench's 1 ps it rounds to 0.455 ns, a 0.910 ns clock.
+SIMULATION_DUMP_TIMESCALE := 1ns/100fs
+
+define activity_simulation
+$(SIMULATOR) sim -nospecify --threads $(SIMULATION_THREADS) --seed $(SIMULATION_SEED) \
+  --timescale-override $(SIMULATION_DUMP_TIMESCALE) -f $(1)/cells.f $(3) --top $(2) -vcd $(4) 2>&1 | tee $(5); \
+test $${PIPESTATUS[0]} -eq 0
+endef
