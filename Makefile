@@ -264,3 +264,4 @@ include tests/lockstep/lockstep.mk
 include tests/checks.mk
 include model/model.mk
 include tests/signoff.mk
+include tests/power.mk
