@@ -229,7 +229,10 @@ Crossbar and egress
 east edges, lanes 2 and 3 beside theirs, and the final 2:1 stands at the
 egress FIFO. The beat description (port, last, byte count) travels with the
 read so that data and description meet at the final level, where ``tkeep``
-is formed and bytes past the end are cleared.
+is formed and bytes past the end are cleared. Each pair register loads only
+with a beat of its own two lanes, the beat description only with a beat, and
+the output registers only with a beat at the final level; between beats they
+hold, and the egress FIFO takes the output registers only with their valid.
 
 ``u_egress_fifo`` is 64 words deep. Ten macros hold the packet beat (512 data,
 64 keep, last and 3 user bits, 580 of 640 bits) and two hold records. Each
@@ -366,6 +369,13 @@ none from the decision loop's paths:
   holding between reads. Synthesis adds 136 clock gates to the lane, one for
   every eight of these 1,088 flip-flops, which now clock on about 14% of
   cycles at the workload.
+* crossbar (``u_crossbar``): each pair register (512 data bits and the fatal
+  flag) loads only with a beat of its own two lanes (``beat_valid`` and
+  ``beat_port[1]`` from the read engine's beat registers, through one gate),
+  the beat description only with ``beat_valid`` and the output registers (580
+  bits) only with ``level_valid``. Synthesis adds 205 clock gates to the top.
+  At the workload, where the engine reads on about 56% of cycles, each pair
+  register clocks on about 28% of cycles and the rest on about 56%.
 
 
 Resets

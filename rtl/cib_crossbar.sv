@@ -30,14 +30,32 @@ module cib_crossbar (
   logic              level_last;
   logic [6:0]        level_bytes;
 
+  // Load a pair's register only with a beat of its own lanes, and the beat description only with a beat,
+  // so that their clock gates open on reads alone. The enables come from the read engine's beat registers
+  // through one gate. A pair that holds an older beat is not selected below, and the egress FIFO takes
+  // the output registers only with out_valid.
+  logic [1:0] pair_load;
+
+  assign pair_load[0] = beat_valid && !beat_port[1];
+  assign pair_load[1] = beat_valid && beat_port[1];
+
   always_ff @(posedge clk) begin
-    pair_data[0] <= beat_port[0] ? lane_data[1] : lane_data[0];
-    pair_data[1] <= beat_port[0] ? lane_data[3] : lane_data[2];
-    pair_fatal[0] <= beat_port[0] ? lane_fatal[1] : lane_fatal[0];
-    pair_fatal[1] <= beat_port[0] ? lane_fatal[3] : lane_fatal[2];
-    level_port <= beat_port;
-    level_last <= beat_last;
-    level_bytes <= beat_bytes;
+    if (pair_load[0]) begin
+      pair_data[0] <= beat_port[0] ? lane_data[1] : lane_data[0];
+      pair_fatal[0] <= beat_port[0] ? lane_fatal[1] : lane_fatal[0];
+    end
+    if (pair_load[1]) begin
+      pair_data[1] <= beat_port[0] ? lane_data[3] : lane_data[2];
+      pair_fatal[1] <= beat_port[0] ? lane_fatal[3] : lane_fatal[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      level_port <= beat_port;
+      level_last <= beat_last;
+      level_bytes <= beat_bytes;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -63,12 +81,14 @@ module cib_crossbar (
   assign selected = level_port[1] ? pair_data[1] : pair_data[0];
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 64; index++) begin
-      out_data[8*index +: 8] <= selected[8*index +: 8] & {8{keep[index]}};
+    if (level_valid) begin
+      for (int index = 0; index < 64; index++) begin
+        out_data[8*index +: 8] <= selected[8*index +: 8] & {8{keep[index]}};
+      end
+      out_keep <= keep;
+      out_last <= level_last;
+      out_user <= {level_port[1] ? pair_fatal[1] : pair_fatal[0], level_port};
     end
-    out_keep <= keep;
-    out_last <= level_last;
-    out_user <= {level_port[1] ? pair_fatal[1] : pair_fatal[0], level_port};
   end
 
   always_ff @(posedge clk) begin
