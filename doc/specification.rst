@@ -175,10 +175,15 @@ Arrival-order queue
 ``u_order_queue`` holds ``ORDER_DEPTH`` two-bit port numbers. It writes up to
 four entries a cycle from the lanes' ``ord_start`` pulses, lowest port first.
 The pulses reach the top with equal latency from all lanes, so starts in the
-same cycle keep the port order. The queue is banked even and odd. Its output
+same cycle keep the port order. The queue is built of four banks of 128 rows,
+written in turn, one row of a bank a cycle. Its output
 stage holds four entries in registers and is refilled up to two a cycle, so
 the head and the next entry are always registers. Because a lane admits
-at most ``LANE_PACKETS`` packets, the queue cannot overflow.
+at most ``LANE_PACKETS`` packets, the queue cannot overflow. Each bank's
+two-bit rows are clocked in groups of 16 through a ``cib_clock_gate`` that
+opens only when the bank writes a row of its group; the enable is the bank's
+write and the top three bits of its write row, from the queue's own
+registers on the write side, which no retire reaches.
 
 Read engine
 -----------
@@ -376,6 +381,12 @@ none from the decision loop's paths:
   bits) only with ``level_valid``. Synthesis adds 205 clock gates to the top.
   At the workload, where the engine reads on about 56% of cycles, each pair
   register clocks on about 28% of cycles and the rest on about 56%.
+* arrival-order queue (``u_order_queue``): its 1,024 row flip-flops, two-bit
+  rows that synthesis leaves ungated, are clocked through 32 explicit clock
+  gates (``cib_clock_gate``, ``scan_en`` on the test enable), one for 16 rows
+  of a bank. A gate opens only in a cycle in which its bank writes one of its
+  rows: at the workload a bank writes on about 11% of cycles, so each gate
+  opens on about 1.4%, and the 32 gates' own clock pins remain.
 
 
 Resets

@@ -260,6 +260,7 @@ module cib
   cib_order_queue u_order_queue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .ord_start(ord_start),
     .retire(queue_retire),
     .head_port(head_port),

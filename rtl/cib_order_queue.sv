@@ -4,6 +4,7 @@ module cib_order_queue
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic [3:0] ord_start,
   input  logic [1:0] retire,
   output logic [1:0] head_port,
@@ -16,10 +17,15 @@ module cib_order_queue
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int COUNT_BITS = $clog2(ORDER_DEPTH + 1);
 
+  // Rows of a bank behind one clock gate
+  localparam int GATE_ROWS = 16;
+  localparam int GATES = ROWS / GATE_ROWS;
+  localparam int GATE_BITS = $clog2(GATES);
+
   logic [3:0]            start_q;
   logic [1:0]            stage_port [4];
   logic [2:0]            stage_count;
-  logic [1:0]            bank_port [4][ROWS];
+  wire  [3:0][ROWS-1:0][1:0] bank_port;
   logic [ROW_BITS-1:0]   write_row [4];
   logic [ROW_BITS-1:0]   read_row [4];
   logic [1:0]            tail_bank;
@@ -84,11 +90,35 @@ module cib_order_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_write[bank]) begin
-        bank_port[bank][write_row[bank]] <= bank_data[bank];
+  // Clock each bank's rows in groups of GATE_ROWS through a clock gate that opens only when the bank writes a
+  // row of the group. A row is two bits, too narrow for synthesis to gate, and written a few times in 128
+  // cycles at most. Each gate's enable is the bank's write with the top bits of its write row, all from
+  // registers of this queue (start_q, stage_count, array_empty, tail_bank, write_row), and no retire reaches it.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar group = 0; group < GATES; group++) begin : g_group
+      logic                      group_write;
+      logic                      group_clk;
+      logic [GATE_ROWS-1:0][1:0] rows;
+
+      assign group_write = bank_write[bank] && (write_row[bank][ROW_BITS-1 -: GATE_BITS] == GATE_BITS'(group));
+
+      cib_clock_gate u_gate (
+        .clk(clk),
+        .enable(group_write),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      // The rows are a plain vector, not an array, so that no tool reads them as a memory
+      always_ff @(posedge group_clk) begin
+        for (int row = 0; row < GATE_ROWS; row++) begin
+          if (bank_write[bank] && write_row[bank] == ROW_BITS'(group * GATE_ROWS + row)) begin
+            rows[row] <= bank_data[bank];
+          end
+        end
       end
+
+      assign bank_port[bank][group * GATE_ROWS +: GATE_ROWS] = rows;
     end
   end
 

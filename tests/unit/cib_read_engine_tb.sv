@@ -56,6 +56,7 @@ module cib_read_engine_tb;
   cib_order_queue u_order_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .ord_start(ord_start),
     .retire(queue_retire),
     .head_port(head_port),
