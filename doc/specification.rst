@@ -387,6 +387,12 @@ none from the decision loop's paths:
   of a bank. A gate opens only in a cycle in which its bank writes one of its
   rows: at the workload a bank writes on about 11% of cycles, so each gate
   opens on about 1.4%, and the 32 gates' own clock pins remain.
+* lane packer (``u_packer`` of ``cib_lane``): the chunk registers (138 bits)
+  load only when the framer emits a chunk (``chunk_emit``, a short cone of
+  the framer's registers) and the store stage (155 bits) only with
+  ``chunk_valid``; the macros take the store stage only with their write
+  enables, which ``chunk_valid`` sets. Synthesis adds 38 clock gates; at the
+  workload both stages clock on about 57% of cycles.
 
 
 Resets
@@ -1410,6 +1416,10 @@ egress FIFO write clock gate fed an inverted clock       writes half a cycle ear
                                                          and the FIFO never does that (a timing fault)
 lane record FIFO ``stage_valid`` reset value             gives writes in reset to entries that are written
                                                          again before any read
+lane packer store register bit inverted while it holds   changes only the packet buffer's write data between
+                                                         writes, while its write enable and gated write clock
+                                                         are off (equivalent; the prover takes the macro pins
+                                                         for outputs)
 =======================================================  =====================================================
 
 The ECO revision's bench, with the discard bit set, catches the first three

@@ -63,11 +63,15 @@ module cib_lane_packer (
     end
   end
 
+  // The chunk loads only when one is emitted and the store stage only with a chunk, so that their clock
+  // gates open on chunks alone. Each is read only with its valid (chunk_valid, the macros' write enables).
   always_ff @(posedge clk) begin
-    chunk_last <= chunk_final;
-    chunk_position <= chunk_index;
-    chunk_address <= chunk_word;
-    chunk_bytes <= {chunk_first ? beat_bytes[7:0] : 8'h00, pending_bytes};
+    if (chunk_emit) begin
+      chunk_last <= chunk_final;
+      chunk_position <= chunk_index;
+      chunk_address <= chunk_word;
+      chunk_bytes <= {chunk_first ? beat_bytes[7:0] : 8'h00, pending_bytes};
+    end
   end
 
   // Encode both 64-bit groups
@@ -122,12 +126,14 @@ module cib_lane_packer (
   end
 
   always_ff @(posedge clk) begin
-    store_select <= chunk_write;
-    store_address <= chunk_address;
-    store_low <= chunk_bytes[63:0] ^ inject_flip;
-    store_high <= chunk_bytes[127:64];
-    store_check_low <= check_low;
-    store_check_high <= check_high;
+    if (chunk_valid) begin
+      store_select <= chunk_write;
+      store_address <= chunk_address;
+      store_low <= chunk_bytes[63:0] ^ inject_flip;
+      store_high <= chunk_bytes[127:64];
+      store_check_low <= check_low;
+      store_check_high <= check_high;
+    end
   end
 
   // Write the chunk. The rest of a packet's last word is written as zeros, so that every group
