@@ -393,6 +393,12 @@ none from the decision loop's paths:
   ``chunk_valid``; the macros take the store stage only with their write
   enables, which ``chunk_valid`` sets. Synthesis adds 38 clock gates; at the
   workload both stages clock on about 57% of cycles.
+* lane record FIFO (``u_record_fifo`` of ``cib_lane``): the macro write
+  stage (record and address, 121 bits) is clocked through one explicit
+  clock gate enabled by ``record_valid``, about 14% of cycles at the
+  workload. One gate, where synthesis would put one for every eight bits,
+  keeps the load on ``record_valid``, which lies on the lane's record path
+  into the FIFO's write pointer, at one pin.
 
 
 Resets

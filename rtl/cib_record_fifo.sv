@@ -51,7 +51,20 @@ module cib_record_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage only with a record, through one clock gate, so that it clocks once a packet at most.
+  // The macros take it only with stage_valid, which a record that bypasses them leaves low. One explicit
+  // gate puts one load on record_valid, which lies on the lane's record path; an enable that synthesis
+  // gates would put one for every eight bits there.
+  logic stage_clk;
+
+  cib_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(record_valid),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_address <= write_pointer[6:0];
     stage_record <= record;
   end
