@@ -180,9 +180,9 @@ written in turn, one row of a bank a cycle. Its output
 stage holds four entries in registers and is refilled up to two a cycle, so
 the head and the next entry are always registers. Because a lane admits
 at most ``LANE_PACKETS`` packets, the queue cannot overflow. Each bank's
-two-bit rows are clocked in groups of 16 through a ``cib_clock_gate`` that
+two-bit rows are clocked in groups of 8 through a ``cib_clock_gate`` that
 opens only when the bank writes a row of its group; the enable is the bank's
-write and the top three bits of its write row, from the queue's own
+write and the top four bits of its write row, from the queue's own
 registers on the write side, which no retire reaches.
 
 Read engine
@@ -382,11 +382,16 @@ none from the decision loop's paths:
   At the workload, where the engine reads on about 56% of cycles, each pair
   register clocks on about 28% of cycles and the rest on about 56%.
 * arrival-order queue (``u_order_queue``): its 1,024 row flip-flops, two-bit
-  rows that synthesis leaves ungated, are clocked through 32 explicit clock
-  gates (``cib_clock_gate``, ``scan_en`` on the test enable), one for 16 rows
-  of a bank. A gate opens only in a cycle in which its bank writes one of its
-  rows: at the workload a bank writes on about 11% of cycles, so each gate
-  opens on about 1.4%, and the 32 gates' own clock pins remain.
+  rows that synthesis leaves ungated, are clocked through 64 explicit clock
+  gates (``cib_clock_gate``, ``scan_en`` on the test enable), one for 8 rows
+  (16 flip-flops) of a bank. A gate opens only in a cycle in which its bank
+  writes one of its rows: at the workload a bank writes on about 11% of
+  cycles, so each gate opens on under 1%, and the 64 gates' own clock pins
+  remain. With 16 rows a gate, synthesis's estimate of the layout (FLOW-040)
+  started the discard register's paths, which are closed by an absolute
+  reserve, 24 ps later than in release 1.3 (411 against 387 ps) and missed
+  the clock by 35 ps; with 8 rows they start at 360 ps and the estimate
+  misses by 9 ps, as release 1.3's does.
 * lane packer (``u_packer`` of ``cib_lane``): the chunk registers (138 bits)
   load only when the framer emits a chunk (``chunk_emit``, a short cone of
   the framer's registers) and the store stage (155 bits) only with
@@ -1406,8 +1411,10 @@ and record all match the reference model.
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draw catches 45 of 50 mutants at the top and
-49 of 50 in the lane. The survivors below cannot be seen at the ports of the
+The sign-off command's mutant draw caught 45 of 50 mutants at the top and
+49 of 50 in the lane in release 1.3; with the register clock gates of
+release 1.4 (`Register clock gates`_) it catches 46 of 50 at the top and 48
+of 50 in the lane. The survivors below cannot be seen at the ports of the
 base revision, and are listed rather than tested.
 
 =======================================================  =====================================================

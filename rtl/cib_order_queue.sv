@@ -18,7 +18,7 @@ module cib_order_queue
   localparam int COUNT_BITS = $clog2(ORDER_DEPTH + 1);
 
   // Rows of a bank behind one clock gate
-  localparam int GATE_ROWS = 16;
+  localparam int GATE_ROWS = 8;
   localparam int GATES = ROWS / GATE_ROWS;
   localparam int GATE_BITS = $clog2(GATES);
 
