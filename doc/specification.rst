@@ -379,8 +379,8 @@ none from the decision loop's paths:
   ``beat_port[1]`` from the read engine's beat registers, through one gate),
   the beat description only with ``beat_valid`` and the output registers (580
   bits) only with ``level_valid``. Synthesis adds 205 clock gates to the top.
-  At the workload, where the engine reads on about 56% of cycles, each pair
-  register clocks on about 28% of cycles and the rest on about 56%.
+  At the workload, where the engine reads on about 57% of cycles, each pair
+  register clocks on about 29% of cycles and the rest on about 57%.
 * arrival-order queue (``u_order_queue``): its 1,024 row flip-flops, two-bit
   rows that synthesis leaves ungated, are clocked through 64 explicit clock
   gates (``cib_clock_gate``, ``scan_en`` on the test enable), one for 8 rows
@@ -404,6 +404,17 @@ none from the decision loop's paths:
   workload. One gate, where synthesis would put one for every eight bits,
   keeps the load on ``record_valid``, which lies on the lane's record path
   into the FIFO's write pointer, at one pin.
+
+The workload figures are from the bench's ``+test=workload`` run. Every new
+gate hangs from the register tree as the inferred gates do, and the clock
+tree stage builds a branch behind each. Left on the free-running clock are
+the read engine's prefetched head records (``first`` and ``second``, 912
+flip-flops), whose load is the loop's retire decision, so that a gate would
+put the loop on a clock gate's enable; the lane decoder's beat register,
+which would load with ``rx_valid``, high on 86% of the workload's cycles,
+so that its 18 gates would cost about what they save; and the lane's
+ingress registers, whose only enable is the ``rx_valid`` pin within the
+ingress budget.
 
 
 Resets
