@@ -1,5 +1,12 @@
 # Repair on routed wires
 
+# Count the port budgets from the registers' mean arrival on the routed tree, as sign-off does, where
+# the level names the script. The register that the tree's estimate put at the mean is no longer there.
+if {[info exists ::env(ROUTED_CONSTRAINTS_TCL)]} {
+  extract_for_timing $::env(RCX_RULES)
+  source $::env(ROUTED_CONSTRAINTS_TCL)
+}
+
 # Make the flow's own edits to the routed design first, routed by the ECO procedures
 if {[info exists ::env(ROUTED_EDITS_TCL)]} {
   source [file join [file dirname [info script]] eco_route.tcl]
