@@ -126,7 +126,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.
 
 # Clock tree, routing and finishing. Each stage starts from the database that the stage
 # before saved, and runs again when its own settings or scripts change.
-CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout_session.tcl tools/layout_commands.tcl
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout_session.tcl tools/layout_commands.tcl \
+  flow/scripts/tree_constraints.tcl
 
 define layout_stages
 $(1)/4_cts.odb: $(1)/3_place.odb flow/$(3)/cts.mk $(CTS_SCRIPTS) $(4)
@@ -145,7 +146,7 @@ $(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane,,,tools/routed_repa
   flow/scripts/vt_swap.tcl))
 $(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds,\
   tools/routed_repair.tcl tools/eco_route.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/hold_trim.tcl flow/scripts/vt_swap.tcl \
-  flow/scripts/power_recovery.tcl))
+  flow/scripts/power_recovery.tcl flow/scripts/tree_constraints.tcl))
 
 cts-lane: $(LANE)/report_cts.txt
 route-lane: $(LANE)/report_grt.txt $(LANE)/report_route.txt

@@ -3,6 +3,11 @@
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 40
 
+# Time the routed design with the port budgets counted from the registers' mean arrival on the routed
+# tree, as sign-off does. The register that the tree's estimate put at the mean arrives up to 30 ps away
+# from it once routed, which let the repair and the recovery close the tready paths 30 ps short.
+export ROUTED_CONSTRAINTS_TCL = $(FLOW_SCRIPTS)/tree_constraints.tcl
+
 # Repair the last misses on extracted wires, which read hold up to 7 ps worse than the global routes
 export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export ROUTED_SETUP_MARGIN = 10

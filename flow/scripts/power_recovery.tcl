@@ -2,14 +2,44 @@
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 
-# The least setup and hold slack at the pins of an instance, in ps
-proc recovery_slack {sta_inst} {
-  set setup 1e9
-  set hold 1e9
+# The pins whose slack a move can change: the instance's own, and the outputs that drive its inputs,
+# whose other loads see the new input capacitance
+proc recovery_pins {sta_inst} {
+  set pins {}
   foreach pin [get_pins -of_objects $sta_inst] {
-    if {[get_property $pin direction] ni {input output}} {
+    set direction [get_property $pin direction]
+    if {$direction ni {input output}} {
       continue
     }
+    lappend pins $pin
+    if {$direction eq "input"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Whether an instance takes a clock. A register's clock pin loads its clock net, so a move shifts the
+# clock of every register on that net, and of the ports timed from one of them: such a move is judged
+# by the design's worst slacks.
+proc recovery_clocked {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The least setup and hold slack at a list of pins, in ps
+proc recovery_slack {pins} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < $setup} {
       set setup $slack
@@ -54,9 +84,9 @@ proc recovery_leakage {block} {
   return $total
 }
 
-# Move each cell one threshold voltage slower, most setup slack first, and keep the move where every
-# path through the cell keeps setup_margin and hold_margin (or the slack it had, if less). Every
-# later move is timed with the earlier ones in place, so each kept move holds for the whole design.
+# Move each cell one threshold voltage slower, the most leaking first, and keep the move where every
+# path through the cell or its drivers keeps setup_margin and hold_margin (or the slack it had, if less).
+# Every later move is timed with the earlier ones in place, so each kept move holds for the whole design.
 proc recovery_pass {from to setup_margin hold_margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -66,26 +96,42 @@ proc recovery_pass {from to setup_margin hold_margin} {
     if {$sta_inst eq "NULL"} {
       continue
     }
-    lassign [recovery_slack $sta_inst] setup hold
+    set pins [recovery_pins $sta_inst]
+    lassign [recovery_slack $pins] setup hold
     if {$setup < $setup_margin} {
       continue
     }
-    lappend ranked [list $setup $inst $sta_inst $hold]
+    set leakage [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 2]
+    lappend ranked [list $leakage $inst $pins $hold [recovery_clocked $inst]]
   }
   set ranked [lsort -real -decreasing -index 0 $ranked]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
   set kept 0
   set undone 0
   foreach entry $ranked {
-    lassign $entry setup_before inst sta_inst hold_before
+    lassign $entry leakage inst pins hold_before clocked
     set old [$inst getMaster]
     lassign [vt_flavor [$old getName]] stem
     set twin [$db findMaster "$stem$to"]
     if {$twin eq "NULL"} {
       continue
     }
+    if {$clocked} {
+      set design_setup [expr {[sta::worst_slack_cmd max] / 1e-12}]
+      set design_hold [expr {[sta::worst_slack_cmd min] / 1e-12}]
+    }
     $inst swapMaster $twin
-    lassign [recovery_slack $sta_inst] setup hold
-    if {$setup < $setup_margin || $hold < min($hold_margin, $hold_before)} {
+    lassign [recovery_slack $pins] setup hold
+    set undo [expr {$setup < $setup_margin || $hold < min($hold_margin, $hold_before)}]
+    if {!$undo} {
+      set undo [expr {[sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $loads}]
+    }
+    if {$clocked && !$undo} {
+      set undo [expr {[sta::worst_slack_cmd max] / 1e-12 < min($setup_margin, $design_setup) ||
+        [sta::worst_slack_cmd min] / 1e-12 < min($hold_margin, $design_hold)}]
+    }
+    if {$undo} {
       $inst swapMaster $old
       incr undone
     } else {
@@ -109,6 +155,8 @@ proc power_recovery {setup_margin hold_margin report} {
     lappend moved "$from>$to" [recovery_pass $from $to $setup_margin $hold_margin]
   }
   lassign [vt_counts $block] cells slvt_after
+  set setup_after [sta::worst_slack_cmd max]
+  set hold_after [sta::worst_slack_cmd min]
   set leakage_after [recovery_leakage $block]
   set out [open $report w]
   puts $out "Threshold voltage recovery: setup margin $setup_margin ps, hold margin $hold_margin ps"
@@ -116,8 +164,8 @@ proc power_recovery {setup_margin hold_margin report} {
   puts $out [format "%-24s %12d %12d" "SLVT cells" $slvt_before $slvt_after]
   puts $out [format "%-24s %12d %12d" "cells" $cells $cells]
   puts $out [format "%-24s %12.3f %12.3f" "cell leakage at SS (uW)" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
-  puts $out [format "%-24s %12.1f %12.1f" "worst setup (ps)" [expr {$setup_before / 1e-12}] [expr {[sta::worst_slack_cmd max] / 1e-12}]]
-  puts $out [format "%-24s %12.1f %12.1f" "worst hold (ps)" [expr {$hold_before / 1e-12}] [expr {[sta::worst_slack_cmd min] / 1e-12}]]
+  puts $out [format "%-24s %12.1f %12.1f" "worst setup (ps)" [expr {$setup_before / 1e-12}] [expr {$setup_after / 1e-12}]]
+  puts $out [format "%-24s %12.1f %12.1f" "worst hold (ps)" [expr {$hold_before / 1e-12}] [expr {$hold_after / 1e-12}]]
   foreach {step count} $moved {
     puts $out [format "%-24s %12d" "moved $step" $count]
   }
