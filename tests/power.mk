@@ -18,6 +18,8 @@ POWER := build/power
 POWER_PERIOD_NS := $(shell awk '/^set clk_period/ { printf "%g", $$3 / 1000 }' $(PERIOD_FILE))
 POWER_VOLTS := 0.7
 POWER_MIN_ANNOTATED ?= 0.95
+# Block leakage at the typical corner, release 1.1's figure
+POWER_LEAKAGE_LIMIT_MW := 7.24
 POWER_IDLE_CYCLES ?= 2000
 POWER_REVISIONS := base eco
 POWER_SIM_THREADS ?= 8
@@ -144,9 +146,9 @@ $(POWER)/$(1).txt: $(foreach workload,$(2),$(call power_tables,$(workload))) tes
 	@for step in $(foreach workload,$(2),$(call power_steps,$(workload))); do \
 	  echo "$$$$step $$$$(cat $(POWER)/times/$$$$step.s 2>/dev/null || echo -)"; \
 	done > $(POWER)/$(1)_times.txt
-	@python3 tests/checks/power_summary.py summary --json $$(filter %.json,$$^) --out $$@ --times $(POWER)/$(1)_times.txt
+	@python3 tests/checks/power_summary.py summary --json $$(filter %.json,$$^) --out $$@ --times $(POWER)/$(1)_times.txt $(3)
 endef
-$(eval $(call power_summary,summary,workload))
+$(eval $(call power_summary,summary,workload,--leakage-limit $(POWER_LEAKAGE_LIMIT_MW)))
 $(eval $(call power_summary,summary_idle,idle_on idle_off))
 
 report-power: $(POWER)/summary.txt
@@ -195,5 +197,7 @@ check-cases-power: $(POWER_CASES)/short.vcd $(POWER_CASES)/slow.vcd $(POWER_CASE
 	$(call run_case,power_nets_only,have an activity from $(POWER_CASES)/nets_only.vcd$(comma) under 95%,\
 	  $(call power_case,nets_only,$(POWER_CASES)/nets_only.vcd,short)) \
 	$(call run_case,power_clock,clock clk runs at 1.0000 ns,$(call power_case,clock,$(POWER_CASES)/slow.vcd,slow)) \
+	$(call run_case,power_leakage,LEAKAGE FAIL cib base workload,python3 tests/checks/power_summary.py summary \
+	  --json tests/cases/power_leakage.json --out $(POWER_CASES)/leakage.txt --leakage-limit $(POWER_LEAKAGE_LIMIT_MW)) \
 	echo "check-cases-power: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -253,7 +253,8 @@ handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 	$(MAKE) --no-print-directory handoff-check REVISION=eco
 
 # Both revisions to GDS with their spare cell reports, then the sign-off command at each level, the own
-# scripts on both revisions and the lockstep comparison. The lane's run stands for both revisions, since its database is the same.
+# scripts on both revisions, the lockstep comparisons and the power report. The lane's run stands for both revisions,
+# since its database is the same.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -265,6 +266,7 @@ signoff: layout final-eco report-spares
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
 	$(MAKE) --no-print-directory lockstep lockstep-netlist lockstep-release lockstep-release-netlist || status=1; \
+	$(MAKE) --no-print-directory report-power report-power-idle || status=1; \
 	exit $$status
 
 # Time a level's netlist and SPEF in a fresh session: level, mode, corner, folder of the netlist and SPEF,

@@ -918,9 +918,30 @@ def command_summary(args):
                     lines.append(f"  {step:<44} {seconds:>6}")
         except OSError:
             pass
+    # Hold the block's leakage to its bound, in every run given
+    failed = []
+    if args.leakage_limit is not None:
+        lines.append("")
+        for path in args.json:
+            with open(path) as handle:
+                data = json.load(handle)
+            entry = data["levels"].get("block")
+            if entry is None:
+                continue
+            verdict = "PASS" if entry["leakage_mw"] <= args.leakage_limit else "FAIL"
+            if verdict == "FAIL":
+                failed.append(data["title"])
+            lines.append(f"LEAKAGE {verdict} {data['title']}: block {entry['leakage_mw']:.4f} mW "
+                         f"(at most {args.leakage_limit:g})")
+        if not any(line.startswith("LEAKAGE") for line in lines):
+            lines.append("LEAKAGE FAIL: no block in the runs given")
+            failed.append("none")
     lines.append("")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
+    if failed:
+        print("\n".join(lines))
+        sys.exit(1)
 
 
 def main():
@@ -948,6 +969,7 @@ def main():
     summary.add_argument("--json", nargs="+", required=True)
     summary.add_argument("--out", required=True)
     summary.add_argument("--times")
+    summary.add_argument("--leakage-limit", type=float)
     args = parser.parse_args()
     {"lane": command_lane, "block": command_block, "summary": command_summary}[args.command](args)
 
