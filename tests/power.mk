@@ -1,16 +1,4 @@
-# Project power report: the breakdown behind the sign-off command's power figure
-#
-#   make report-power       the sustained workload of the locked bench (+test=workload, the run that sign-off's
-#                           power takes), on the base and the ECO top with their lanes, and the lane alone
-#   make report-power-idle  two idle cases of tests/power/cib_power_idle_tb.sv: every port enabled and no
-#                           traffic (idle_on), every port disabled (idle_off), clocks running
-#   make check-cases-power  the power session on bad inputs, where it must fail, and on a good one
-#
-# Each run simulates the final netlists (top and lane netlists together, zero delay) and dumps a VCD
-# (tools/simulation.mk), then times each level in a laypnr session (tests/checks/power_report.tcl) at the typical
-# corner with sign-off's extracted TT parasitics, and tabulates it (tests/checks/power_summary.py). The lane's
-# tables come from u_lane0 of the base run, the lane sign-off's instance; both revisions hold the same lane.
-# Nothing here builds a layout: the netlists, parasitics and sign-off reports are inputs.
+# Power report
 
 .PHONY: report-power report-power-idle check-cases-power
 

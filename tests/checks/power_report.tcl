@@ -1,23 +1,4 @@
-# Power of a level from a simulated workload: the timing tool's session of the project's power report
-#
-# Links a final netlist (the lane alone, or the top with its lanes' netlists, flat), reads its extracted
-# parasitics at the typical corner and the level's constraints, reads the activity of a gate-level simulation
-# (VCD, with the dump's scope of the level) and writes, into POWER_OUT:
-#   session.txt     figures of the session: clock period, annotated pins, parasitics, tool's group totals
-#   groups.txt      the tool's own report_power
-#   instances.tsv   every instance: name, master, clock network (1 or 0), internal, switching, leakage (W)
-#   pins.tsv        connectivity: net, instance (or <port>), pin, direction
-#   gates.tsv       every clock gate: name, ENA density and duty, CLK density, GCLK density and duty
-#   clock_nets.tsv  every clock net: name, driver, wire and total capacitance (fF), driver density,
-#                   switching power of the net's wire (W)
-# The last line of the log is POWER SESSION PASS or POWER SESSION FAIL with the reason. It fails when an
-# input is missing or empty, when the design does not link, when loaded nets lack parasitics, when the clock
-# is not at POWER_PERIOD_NS in the constraints and in the activity, and when fewer than POWER_MIN_ANNOTATED
-# of the pins have an activity of their own from the dump.
-#
-# Variables: POWER_NAME, POWER_TOP, POWER_LIBS, POWER_NETLISTS, POWER_SDC, POWER_SPEF, POWER_PARTITIONS and
-# POWER_PARTITION_SPEF (flat top only), POWER_VCD, POWER_SCOPE, POWER_BEGIN_NS (optional, start of the
-# activity window), POWER_PERIOD_NS, POWER_CLOCK, POWER_VOLTS, POWER_MIN_ANNOTATED, POWER_OUT.
+# Power session of one level
 
 proc session_fail {message} {
   puts "POWER SESSION FAIL: $::env(POWER_NAME): $message"

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the project's power report from the timing tool's sessions (tests/checks/power_report.tcl).
-
-  power_summary.py lane  --session DIR --out TABLE --json FILE [--signoff REPORT] [--limits TOML] [--title TEXT]
-  power_summary.py block --session DIR --out-top TABLE --out-block TABLE --json FILE
-                         [--signoff REPORT] [--signoff-lane REPORT] [--limits TOML ...] [--title TEXT]
-  power_summary.py summary --json FILE ... --out FILE [--times FILE]
-
-A lane session is the lane alone; a block session is the top linked flat with its four lanes. For a block
-session the top's own cells are every instance outside u_lane0 to u_lane3, and the block is all of them.
-
-Groups: the clock network (the tree's buffers and inverters, the clock gates, and the switching of the nets
-that they drive, wires included), registers, combinational cells, and macros (Liberty, and the specification's
-stated power per macro apart). Cells are placed in units by the rules of UNIT_RULES below, in that order.
-"""
+"""Power report tables"""
 
 import argparse
 import json

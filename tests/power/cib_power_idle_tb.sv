@@ -1,8 +1,4 @@
-// Idle power bench: reset the block, write CONTROL through the AXI4-Lite port, then idle with the clocks running.
-// Not the locked bench. +ports=HEX is the value of CONTROL's enables ([3:0], F: every port enabled, 0: every
-// port disabled), +idle_cycles=N the length of the idle window in clk cycles. The window starts and ends at a
-// clk falling edge and the bench prints both times (POWER window_start_ns, POWER window_end_ns), from which the
-// power session reads the activity. There is no ingress traffic at any time, tready is high on both streams.
+// Idle power testbench
 `timescale 1ns/100fs
 
 module cib_power_idle_tb;
