@@ -15,7 +15,10 @@ and DR-28 to DR-30 from a read of release 1.2. DR-31 to DR-43 come from a
 review of the spare cell plan and the metal-only ECO method of release 1.3,
 made from the requirements and the specification's sections "Spare cells"
 and "The discard ECO" alone. DR-44 and DR-45 come from the read of release
-1.3 (its findings R-14 and R-15).
+1.3 (its findings R-14 and R-15). DR-46 to DR-59 come from a review of the
+register clock gates of release 1.4, made from the requirements and the
+specification's sections "Lane partition", "Arrival-order queue", "Crossbar
+and egress", "Clocking", "Register clock gates" and "Modes and scan" alone.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -547,3 +550,145 @@ margin was wrong, or a rare sequence misbehaves.
        glue, and ``AOI21``, ``OAI22`` and ``AO22`` nearly everywhere.
      - ``make report-spares`` on both revisions
        (``build/cib/report_spares.txt``, ``build/cib_eco/report_spares.txt``)
+   * - DR-46
+     - serious
+     - An empty read follows the read of a word with a double-bit error in
+       the same lane. The syndrome stage no longer loads on an empty read,
+       so it still holds that word and its syndrome. If nothing cleared
+       them after the stage, ``rd_data`` would return the old word,
+       ``rd_fatal`` would rise again and the uncorrectable count would go
+       up twice. An empty first read after reset would return unknown data.
+     - The read's empty flag (``syndrome_word``) stays on the free-running
+       clock with its reset, and clears ``rd_data``, ``rd_fatal`` and both
+       ECC events of an empty read, whatever the syndrome stage holds. The
+       specification's lane section says so.
+     - ``make unit``: the lane unit testbench's empty reads after a single-
+       bit and a double-bit error word and as the first read after reset,
+       in four states; ``make check-cases-unit`` fails it on a read port
+       without the clear; ``+test=ecc`` and ``+test=admission`` in the
+       lockstep comparison against release 1.3
+   * - DR-47
+     - serious
+     - If the pair registers of the crossbar loaded on the read engine's
+       issue of a beat and not in the cycle its data returns, a one-beat
+       packet after an idle gap would take the lane's previous word, which
+       ``rd_data`` now holds between reads.
+     - The read engine's beat registers are the stage that meets the lanes'
+       read data registers, so ``beat_valid`` is high exactly when the
+       selected lane's ``rd_data_valid`` is. The specification's crossbar
+       section states it.
+     - the assertion ``lane_in_step`` of ``u_crossbar`` in every bench and
+       lockstep run; ``make lockstep-release`` on the RTL and the final
+       netlists of both revisions
+   * - DR-48
+     - serious
+     - If the packer's gated chunk registers held the realignment's carry,
+       or the store stage held the macros' write enables, a start beat's
+       bytes would be lost, or the last chunk's word would be written again
+       in every cycle after it.
+     - The carry (``pending_bytes``) is not gated, and the write enables
+       (``store_enable``) stay on the free-running clock with their reset;
+       only the chunk's bytes, last flag, position and address and the
+       store stage's data, select, address and check bytes are gated. The
+       specification's clock gate section lists what stays on the free
+       clock.
+     - ``+test=rules``, ``+test=admission`` (disable in mid-packet) and
+       ``+test=zero`` in the lockstep comparison against release 1.3; the
+       sign-off mutants of ``cib_lane``
+   * - DR-49
+     - minor
+     - ``beat_valid`` now also drives the enables of the crossbar's pair
+       and description gates. If it fed back into the decision, the added
+       load would lengthen the decision loop.
+     - ``beat_valid`` is loaded by the decision and feeds no loop register,
+       so the loop does not see its load. The loop margin is measured on
+       the routed base.
+     - ``make loop-margin`` at SS on the base (100 ps asked)
+   * - DR-50
+     - minor
+     - A gate's clock pin sees the clock before its bank, by the depth of
+       the branch behind it, so its enable has less than a cycle. The
+       record FIFO's single gate drives 121 flip-flops and its enable lies
+       on the lane's record path.
+     - Every gate's enable is timed as a clock gating check at SS, and the
+       layout places each gate by its bank. The specification states both.
+     - sign-off's ``slack`` check (setup, gating included) at every level
+   * - DR-51
+     - minor
+     - The clock figures of the specification came from release 1.2, before
+       175 gates were added to each lane and about 300 to the top. A longer
+       lane tree would change the delay buffers at the lane clock pins and
+       the lane-to-top paths.
+     - The clocking table gives release 1.4's figures, and the lane clock
+       pin rule is applied to the new trees by the clock tree stage.
+     - flat timing across the hierarchy (``make flat-timing``) and sign-
+       off's port register skew on release 1.4's layouts
+   * - DR-52
+     - minor
+     - The gated registers have no reset and stay unknown until their first
+       load, where release 1.3 loaded them every cycle. One that reached a
+       control output while its valid is low would show an unknown value.
+     - Only data registers are gated. Every valid, write enable and empty
+       flag stays on the free-running clock with its reset, so every
+       control output is known from reset on.
+     - the four-state check (``make xcheck``) on both revisions
+   * - DR-53
+     - minor
+     - A synthesized gate whose test enable the layout missed would stop
+       its bank in ``shift``, and a chain through it would break.
+     - Every gate, inferred or explicit, has ``scan_en`` on its test
+       enable.
+     - the scan shift simulation through every chain of both revisions
+       (``make scan-shift``), and shift-mode hold at FF in sign-off
+   * - DR-54
+     - minor
+     - A spare flip-flop that the ECO binds could stand on a leaf behind
+       one of the new gates, and would then load only when that gate opens.
+     - The spare flip-flops stand on ungated leaves of the register tree,
+       which ``flow/scripts/top_spares.tcl`` chooses, and no gate of this
+       release lies between them and the clock.
+     - ``make lockstep`` and ``make lockstep-release`` on the ECO revision;
+       the ECO's own bench runs
+   * - DR-55
+     - note
+     - A group of starts that crosses a group of eight rows would open the
+       wrong gate if the banks shared one write row, and an entry would be
+       lost.
+     - Each bank keeps its own write row, and its gate's enable is that
+       bank's write with the top bits of its row.
+     - ``+test=mixed`` and ``+test=workload`` in the lockstep comparison
+       against release 1.3, and the sign-off mutants of ``cib``
+   * - DR-56
+     - minor
+     - The discard register's path figures were synthesis's estimates,
+       which moved by about 25 ps without a change in the loop.
+     - The routed figures decide. The run record gives the discard paths
+       and the loop on the routed base and ECO.
+     - ``make loop-margin`` on both revisions; sign-off's ``slack`` on
+       ``cib_eco``
+   * - DR-57
+     - note
+     - The queue's banks were said to write on about 11% of cycles, fewer
+       than the 14% of cycles with a record in each lane.
+     - Entries that go straight to the output stage while the array is
+       empty are not written, which the specification now says.
+     - the workload run's activity in ``make report-power``
+   * - DR-58
+     - minor
+     - Neither the power saved nor the cost of the new gates' own clock
+       pins was shown, and nothing said how the workload's activity reaches
+       the inferred gates, which the RTL does not hold.
+     - The specification's power section gives the breakdown of release 1.3
+       and 1.4 by group and unit, from a gate-level run of the final
+       netlists, which holds every gate.
+     - ``make report-power`` and ``make report-power-idle`` on both
+       revisions; sign-off's ``power``
+   * - DR-59
+     - note
+     - "No top port changes" left open what the lane's own ports and the
+       egress streams do while their valids are low.
+     - The specification says that the lane's ``rd_data`` now holds between
+       reads and that ``rd_fatal`` is low while ``rd_data_valid`` is low.
+       The interface says that every egress signal is driven in every cycle
+       as release 1.3 drives it.
+     - ``make lockstep-release``, which compares every port in every cycle

@@ -388,7 +388,10 @@ Bits         Field
 
 Both streams follow the AXI4-Stream rules. ``tvalid`` does not fall without a
 handshake, and the beat is stable while ``tvalid`` is high and ``tready`` is
-low. The only exception is the ``clk`` reset (see `Resets`_).
+low. The only exception is the ``clk`` reset (see `Resets`_). While
+``tvalid`` is low the other signals of a stream carry no beat. Release 1.4
+drives them in every cycle exactly as release 1.3 does, which the lockstep
+comparison against release 1.3 checks on every port (DR-59).
 
 Each stream has a separate ``tready`` and FIFO, so the two can be stalled
 independently. While one stream is stalled the other keeps moving until the

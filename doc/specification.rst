@@ -105,9 +105,15 @@ stored no word. An empty read reads no macro and returns zeros with no ECC
 flag (DR-7). The lane corrects single-bit errors, flags double-bit errors per
 group and returns 512 data bits and ``rd_fatal`` from registers at its east
 edge. ``rd_data`` loads only with a read, empty or not, and holds its value
-while ``rd_data_valid`` is low; the top takes it only with ``rd_data_valid``
-(the crossbar's output is written into the egress FIFO only with its valid),
-so no top port changes. It writes a word only after the top's free pointer has passed it.
+while ``rd_data_valid`` is low. In release 1.3 it returned to zeros between
+reads, so this lane port differs from release 1.3, while the top's ports do
+not in any cycle. The syndrome stage loads only when the macros were read.
+The read's empty flag (``syndrome_word``) stays on the free-running clock
+beside it and clears ``rd_data``, ``rd_fatal`` and both ECC events, so an
+empty read returns zeros and no flag whatever the syndrome stage still holds,
+from the first read after reset on (DR-46). ``rd_fatal`` is low while
+``rd_data_valid`` is low. The lane writes a word into its packet buffer only
+after the top's free pointer has passed it.
 
 Lane record (``rec_data[113:0]``):
 
@@ -238,6 +244,11 @@ is formed and bytes past the end are cleared. Each pair register loads only
 with a beat of its own two lanes, the beat description only with a beat, and
 the output registers only with a beat at the final level; between beats they
 hold, and the egress FIFO takes the output registers only with their valid.
+The read engine's beat registers are the stage that meets the lanes' read
+data registers, so ``beat_valid`` is high in exactly the cycles in which the
+selected lane's ``rd_data_valid`` is, and a pair register loads the word that
+its lane returns in that cycle. The assertion ``lane_in_step`` of
+``u_crossbar`` holds them in step in every run (DR-47).
 
 ``u_egress_fifo`` is 64 words deep. Ten macros hold the packet beat (512 data,
 64 keep, last and 3 user bits, 580 of 640 bits) and two hold records. Each
@@ -386,8 +397,11 @@ none from the decision loop's paths:
   gates (``cib_clock_gate``, ``scan_en`` on the test enable), one for 8 rows
   (16 flip-flops) of a bank. A gate opens only in a cycle in which its bank
   writes one of its rows: at the workload a bank writes on about 11% of
-  cycles, so each gate opens on under 1%, and the 64 gates' own clock pins
-  remain. With 16 rows a gate, synthesis's estimate of the layout (FLOW-040)
+  cycles, fewer than the 14% of cycles with a record in each lane, because
+  entries that go straight to the output stage while the array is empty are
+  not written. Each gate opens on under 1%, and the 64 gates' own clock pins
+  remain. Each bank has its own write row, so a group of starts that crosses
+  a group of rows opens the gate of each row written (DR-55). With 16 rows a gate, synthesis's estimate of the layout (FLOW-040)
   started the discard register's paths, which are closed by an absolute
   reserve, 24 ps later than in release 1.3 (411 against 387 ps) and missed
   the clock by 35 ps; with 8 rows they start at 360 ps and the estimate
@@ -416,6 +430,22 @@ so that its 18 gates would cost about what they save; and the lane's
 ingress registers, whose only enable is the ``rx_valid`` pin within the
 ingress budget.
 
+Every valid, write enable and empty flag stays on the free-running clock
+with its reset: ``rd_data_valid``, ``syndrome_word``, the packer's
+``store_enable``, the record FIFO's ``stage_valid``, ``level_valid`` and
+``out_valid``. The gated registers hold data alone and have no reset, so
+they are unknown until their first load, and every control output is known
+from reset on (the four-state check, DR-52). The carry of the packer's
+one-byte realignment (``pending_bytes``) is not gated.
+
+Each gate's enable must meet the gate's setup at SS, and sign-off times these
+clock gating checks with the other setup checks. The layout places each gate
+by its bank, and the tree builds its branch behind it. Synthesis gates and
+the explicit ones alike have ``scan_en`` on their test enable, so every bank
+shifts in ``shift`` mode (the scan shift simulation through every chain).
+The spare flip-flops that the discard ECO uses stand on ungated leaves
+(``flow/scripts/top_spares.tcl``), so no gate of this release stands between
+them and the clock (DR-54).
 
 Resets
 ======
