@@ -668,7 +668,10 @@ module cib_read_engine_tb;
     int beats_before;
     int records_before;
 
+    // Check assertions only once the reset has reached every register
+    $assertoff;
     repeat (5) @(posedge clk);
+    $asserton;
     rst = 1'b0;
     repeat (5) @(posedge clk);
 
