@@ -58,6 +58,8 @@ module cib_lane_tb;
     logic [7:0]  start_pointer;
     logic [7:0]  end_pointer;
     byte unsigned bytes[];
+    string       review;
+    int          review_prior;
   endclass
 
   typedef struct {
@@ -73,6 +75,8 @@ module cib_lane_tb;
     logic [511:0] data;
     int           error_kind;
     logic [511:0] error_flip;
+    string        review;
+    int           review_prior;
   } read_t;
 
   int      cycle = 0;
@@ -111,6 +115,12 @@ module cib_lane_tb;
   int      double_credits = 0;
   logic [511:0] held_data;
   int      held_cycles = 0;
+  int      review_cases = 0;
+
+  // Syndrome stage at the last edge
+  bit      stage_corrected;
+  bit      stage_uncorrectable;
+  bit      stage_unknown;
 
   task automatic fail(input string message);
     errors++;
@@ -268,6 +278,8 @@ module cib_lane_tb;
     read.empty = empty;
     read.error_kind = 0;
     read.error_flip = '0;
+    read.review = empty ? reading.review : "";
+    read.review_prior = reading.review_prior;
     if (reading.error_kind.exists(word)) begin
       read.error_kind = reading.error_kind[word];
     end
@@ -306,6 +318,42 @@ module cib_lane_tb;
         || ev_ecc_corrected !== (read.error_kind == 1)) begin
       fail($sformatf("ECC flags fatal %b corrected %b uncorrectable %b for error kind %0d",
         rd_fatal, ev_ecc_corrected, ev_ecc_uncorrectable, read.error_kind));
+    end
+    if (read.review != "") begin
+      check_review(read);
+    end
+  endtask
+
+  // Check an empty read that the syndrome stage would answer with a stale word
+  task automatic check_review(input read_t read);
+    string held;
+    bit    reached;
+    case (read.review_prior)
+      0: begin
+        held = "unknown data, never loaded";
+        reached = stage_unknown;
+      end
+      1: begin
+        held = "a word with a corrected single-bit error";
+        reached = !stage_unknown && stage_corrected && !stage_uncorrectable;
+      end
+      default: begin
+        held = "a word with a double-bit error";
+        reached = !stage_unknown && stage_uncorrectable;
+      end
+    endcase
+    review_cases++;
+    if (!reached) begin
+      fail($sformatf("DR-46 FAIL: %s: the syndrome stage does not hold %s, so the case is not reached",
+        read.review, held));
+    end else if (rd_data !== '0 || rd_fatal !== 1'b0 || ev_ecc_corrected !== 1'b0
+                 || ev_ecc_uncorrectable !== 1'b0) begin
+      fail($sformatf("DR-46 FAIL: %s: rd_data %s, rd_fatal %b, corrected %b, uncorrectable %b, expected zeros",
+        read.review, $isunknown(rd_data) ? "unknown" : $sformatf("with %0d bits set", $countones(rd_data)),
+        rd_fatal, ev_ecc_corrected, ev_ecc_uncorrectable));
+    end else begin
+      $display("DR-46 PASS: %s: rd_data zero, rd_fatal low, no ECC event, syndrome stage holding %s",
+        read.review, held);
     end
   endtask
 
@@ -347,6 +395,11 @@ module cib_lane_tb;
         void'(read_queue.pop_front());
       end
     end
+
+    // Note the syndrome stage that rd_data loads at this edge
+    stage_corrected = |dut.u_read.group_corrected;
+    stage_uncorrectable = |dut.u_read.group_uncorrectable;
+    stage_unknown = $isunknown({dut.u_read.syndrome_data, dut.u_read.syndrome});
 
     if (dut.u_record_fifo.record_valid && dut.u_record_fifo.fifo_empty && dut.u_record_fifo.read_inflight
         && dut.u_record_fifo.credit_held) begin
@@ -515,6 +568,8 @@ module cib_lane_tb;
     lengths = '{0, 1, 15, 16, 63, 64, 65, 1518, 2, 14, 17, 31, 32, 33, 127, 128, 129, 191, 192};
     packet = new_packet(lengths[0]);
     packet.check_latency = 1'b1;
+    packet.review = "empty read first after reset";
+    packet.review_prior = 0;
     send_packet(packet, 0);
     drain("first packet");
     for (int i = 1; i < lengths.size(); i++) begin
@@ -607,6 +662,43 @@ module cib_lane_tb;
     send_packet(new_packet(100), 0);
     drain("double injection");
     check_counts("injection", 7, 7, 0, 0, 1, 1);
+
+    // Empty reads right behind injected errors, read back to back
+    reader_run = 1'b0;
+    @(posedge clk);
+    cfg_inject <= 1'b1;
+    cfg_inject_double <= 1'b0;
+    @(posedge clk);
+    cfg_inject <= 1'b0;
+    repeat (4) @(posedge clk);
+    packet = new_packet(64);
+    packet.error_kind[0] = 1;
+    send_packet(packet, 0);
+    packet = new_packet(0);
+    packet.review = "empty read after a single-bit error";
+    packet.review_prior = 1;
+    send_packet(packet, 0);
+    wait_queue(0);
+    repeat (12) @(posedge clk);
+    cfg_inject <= 1'b1;
+    cfg_inject_double <= 1'b1;
+    @(posedge clk);
+    cfg_inject <= 1'b0;
+    cfg_inject_double <= 1'b0;
+    repeat (4) @(posedge clk);
+    packet = new_packet(64);
+    packet.error_kind[0] = 2;
+    packet.error_flip[0] = 512'b11;
+    send_packet(packet, 0);
+    packet = new_packet(0);
+    packet.review = "empty read after a double-bit error";
+    packet.review_prior = 2;
+    send_packet(packet, 0);
+    wait_queue(0);
+    repeat (12) @(posedge clk);
+    reader_run = 1'b1;
+    drain("empty reads after injected errors");
+    check_counts("empty reads after injected errors", 4, 4, 0, 0, 1, 1);
 
     // Rule breaks inside a packet close it with the error flag
     packet = new_packet(100);
@@ -875,6 +967,9 @@ module cib_lane_tb;
       if (held_cycles == 0) begin
         fail("read data was never seen held between reads");
       end
+    end
+    if (review_cases != 3) begin
+      fail($sformatf("DR-46 FAIL: %0d of the 3 empty-read cases were checked", review_cases));
     end
     if (errors == 0) begin
       $display("cib_lane_tb PASS at cycle %0d, bypass race %0d, double releases %0d, double credits %0d, held %0d",
