@@ -266,3 +266,4 @@ include tests/checks.mk
 include model/model.mk
 include tests/signoff.mk
 include tests/power.mk
+include tests/unit/unit.mk
