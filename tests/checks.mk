@@ -8,7 +8,7 @@ CI_HOME := build/ci
 CI_LANE := $(CI_HOME)/cib_lane
 CI_LANE_RESULTS := $(CI_LANE)/results/asap7/cib_lane/base
 CI_LANE_PLACED := $(CI_LANE_RESULTS)/3_3_place_gp
-CI_STEPS := period-check ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
+CI_STEPS := period-check unit ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-docs check-cases
 
 # Run every step, even after a failure, and report each step's time and result
 ci:
