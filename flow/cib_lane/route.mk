@@ -10,3 +10,8 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export POWER_RECOVERY_TCL = $(FLOW_SCRIPTS)/power_recovery.tcl
 export RECOVERY_SETUP_MARGIN = 50
 export RECOVERY_HOLD_MARGIN = 8
+
+# Repair the limits on the extracted wires before that, and any end under the margins. A hold buffer's
+# output net read a slew of 384 ps against the 320 ps limit at SS once routed.
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 8

@@ -150,6 +150,7 @@ proc power_recovery {setup_margin hold_margin report} {
   set leakage_before [recovery_leakage $block]
   set setup_before [sta::worst_slack_cmd max]
   set hold_before [sta::worst_slack_cmd min]
+  set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set moved {}
   foreach {from to} {SL L L R} {
     lappend moved "$from>$to" [recovery_pass $from $to $setup_margin $hold_margin]
@@ -157,6 +158,7 @@ proc power_recovery {setup_margin hold_margin report} {
   lassign [vt_counts $block] cells slvt_after
   set setup_after [sta::worst_slack_cmd max]
   set hold_after [sta::worst_slack_cmd min]
+  set limits_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set leakage_after [recovery_leakage $block]
   set out [open $report w]
   puts $out "Threshold voltage recovery: setup margin $setup_margin ps, hold margin $hold_margin ps"
@@ -166,6 +168,8 @@ proc power_recovery {setup_margin hold_margin report} {
   puts $out [format "%-24s %12.3f %12.3f" "cell leakage at SS (uW)" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
   puts $out [format "%-24s %12.1f %12.1f" "worst setup (ps)" [expr {$setup_before / 1e-12}] [expr {$setup_after / 1e-12}]]
   puts $out [format "%-24s %12.1f %12.1f" "worst hold (ps)" [expr {$hold_before / 1e-12}] [expr {$hold_after / 1e-12}]]
+  puts $out [format "%-24s %12d %12d" "slew violations" [lindex $limits_before 0] [lindex $limits_after 0]]
+  puts $out [format "%-24s %12d %12d" "load violations" [lindex $limits_before 1] [lindex $limits_after 1]]
   foreach {step count} $moved {
     puts $out [format "%-24s %12d" "moved $step" $count]
   }

@@ -65,26 +65,28 @@ proc register_named {prefix} {
 # Find the cluster places: the decision gates that read the discard and hold controls, each lane's
 # head record flags, the register block, and a grid over the band of standard cells
 set clusters {}
-set decision_gates {}
-foreach control {u_read_engine.discard_set u_read_engine.hold_set} {
-  set output [[[register_named $control] findITerm QN] getNet]
-  lappend decision_gates {*}[net_loads $output 0]
-}
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $decision_gates {
-  lassign [$inst getLocation] x y
-  set sum_x [expr {$sum_x + $x / double($dbu)}]
-  set sum_y [expr {$sum_y + $y / double($dbu)}]
-}
-set decision_x [expr {$sum_x / [llength $decision_gates]}]
-set decision_y [expr {$sum_y / [llength $decision_gates]}]
 set step $::env(SPARE_DENSE_STEP)
 set index 0
-foreach {offset_x offset_y vt} [list -$step 0 SL $step 0 SL -$step $step SL $step $step SL] {
-  lappend clusters [list decision_$index [expr {$decision_x + $offset_x}] [expr {$decision_y + $offset_y}] \
-    $::env(SPARE_FULL_MIX) $vt]
-  incr index
+foreach {control offset_y} [list u_read_engine.discard_set 0 u_read_engine.hold_set $step] {
+  set output [[[register_named $control] findITerm QN] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set decision_gates [net_loads $output 0]
+  foreach inst $decision_gates {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+  }
+  set decision_x [expr {$sum_x / [llength $decision_gates]}]
+  set decision_y [expr {$sum_y / [llength $decision_gates]}]
+
+  # Put two clusters among each control's readers, which the placer can set far apart. Where the
+  # readers meet, the four clusters stand in two rows.
+  foreach offset_x [list -$step $step] {
+    lappend clusters [list decision_$index [expr {$decision_x + $offset_x}] [expr {$decision_y + $offset_y}] \
+      $::env(SPARE_FULL_MIX) SL]
+    incr index
+  }
 }
 
 foreach lane {0 1 2 3} {
