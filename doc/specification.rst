@@ -713,7 +713,9 @@ cells. The placement ECO of release 1.2 did the same on the paths that its
 logic made late. The metal-only ECO of release 1.3 swaps no cell. The lane,
 which meets 0.909 ns with LVT and RVT, keeps them. The SLVT and LVT shares of
 each level and the leakage are in run record 011 and the README; the layout
-target check holds each level to 25% SLVT.
+target check holds each level to 25% SLVT. Since release 1.4 a threshold
+voltage recovery after the routed repair moves every cell back that its
+slack allows (see "Power").
 
 The swaps are needed because timing repair goes by the worst end, and leaves
 ends that are within reach while a worse one stays behind. The kit's
@@ -773,6 +775,79 @@ loop's paths are listed while they are still within it. At most
 ``CLASS_PATHS`` (20,000) endpoints are read, far more than the 1,026 under
 the limit in release 1.1's top at 0.909 ns.
 
+
+Power
+=====
+
+The block's power is estimated on the bench's sustained workload
+(``+test=workload``: 64-byte frames on every port, tready high), simulated
+on the final netlists at the typical corner with extracted parasitics. The
+sign-off command's ``power_mw`` is the figure that the goals judge.
+``make report-power`` is the project's own breakdown of the same workload.
+It simulates the top and its four lanes together, so each lane is measured
+in its place with its real load, and it reports each level by group, by
+unit and by threshold voltage, with the clock gating of each unit. ``make
+report-power-idle`` measures two idle cases, with every port enabled and
+with every port disabled, and no traffic. Glitch power is left out, since
+the simulation has no cell delays. The macros' Liberty is typical only, and
+the stated power per macro (1.0 mW for each ``fakeregfile_128x64``, 0.8 mW
+for each ``fakeregfile_64x64``, 53.6 mW in all) is an estimate on top of it,
+so every power figure is an estimate.
+
+Release 1.3 drew 143.8 mW by the sign-off command. The own report of its
+build gives the breakdown below (mW, workload run, the block).
+
+==========================================  ========  =========  =======  ======
+Group                                       Internal  Switching  Leakage  Total
+==========================================  ========  =========  =======  ======
+clock network (buffers, inverters, gates)   4.34      6.87       0.00     11.22
+registers                                   20.50     2.08       0.01     22.59
+combinational                               3.82      9.81       0.17     13.80
+macros, Liberty                             36.21     0.53       7.22     43.95
+macros, stated                                                            53.60
+total                                       64.87     19.28      7.40     145.15
+==========================================  ========  =========  =======  ======
+
+The macros take 97.6 mW of the 145.2 mW, 36% of it the packet buffers'
+Liberty clock energy, which follows the writes and reads that the traffic
+needs. Of the rest, the registers and the clock network that drives them
+take 33.8 mW. Half of the registers stood on the free-running clock:
+
+========================  =====  ==============  ==========
+Unit                      Flops  Behind a gate   Registers
+========================  =====  ==============  ==========
+lane read port (x4)       4,424  0%              6.44 mW
+crossbar                  1,618  0%              3.27 mW
+order queue               1,113  0%              1.41 mW
+lane packer (x4)          1,712  28%             3.58 mW
+lane record FIFO (x4)     1,076  42%             1.07 mW
+lane decoder (x4)         1,140  0%              2.59 mW
+read engine               3,989  69%             1.99 mW
+========================  =====  ==============  ==========
+
+Release 1.4 takes each line in turn. The lane read port, the crossbar, the
+order queue, the packer and the record FIFO's write stage load only with
+valid data behind clock gates ("Register clock gates"). The decoder stays,
+since its beats are valid on 86% of the workload's cycles, and so do the
+read engine's head records, whose load is the decision loop's retire.
+
+Leakage is 7.40 mW at the typical corner, and the macros' Liberty gives
+7.22 mW of it. The cells leak 0.18 mW, 0.17 mW of it in the top's 9,598
+SLVT cells (19.1% of its cells), which the 330 ps discard reserve had added.
+A threshold voltage recovery on the routed lane and top moves every cell
+that its routed slack allows to a slower threshold voltage (SLVT to LVT,
+LVT to RVT, ``flow/scripts/power_recovery.tcl``). It times setup and hold at
+SS and FF with the flow's constraints, the loop and discard reserves
+included, and keeps each move only where every path through the cell and
+its drivers keeps 10 ps of setup (50 ps in the lane) and the repair's hold
+margin, and where no slew or load limit breaks. Clock cells, the spares
+and fixed cells stay as they are. The port budgets of the routed top count
+from the registers' mean arrival on the routed tree, as sign-off does.
+
+The idle figures of release 1.3 are 85.3 mW for the block with every port
+enabled and the same with every port disabled: a disabled port closes no
+gate that traffic does not already close, and the macros, the free-running
+registers and the clock tree draw the rest.
 
 Port budgets
 ============
