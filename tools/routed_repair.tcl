@@ -54,6 +54,10 @@ if {[info exists ::env(ROUTED_TRIM_TCL)] && [info exists ::env(ROUTED_TRIM_AFTER
 if {[info exists ::env(POWER_RECOVERY_TCL)]} {
   extract_for_timing $::env(RCX_RULES)
   source $::env(POWER_RECOVERY_TCL)
-  power_recovery $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_HOLD_MARGIN) \
+  set kept_cones {}
+  if {[info exists ::env(RECOVERY_KEEP_CONES)]} {
+    set kept_cones $::env(RECOVERY_KEEP_CONES)
+  }
+  power_recovery $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_HOLD_MARGIN) $kept_cones \
     $::env(REPORTS_DIR)/5_route_power_recovery.rpt
 }
