@@ -47,3 +47,7 @@ export ROUTED_TRIM_AFTER_REPAIR = min
 export POWER_RECOVERY_TCL = $(FLOW_SCRIPTS)/power_recovery.tcl
 export RECOVERY_SETUP_MARGIN = 10
 export RECOVERY_HOLD_MARGIN = 8
+# Leave the cones that the discard and hold registers drive as the repair left them: the metal-only ECO
+# puts its cones in front of them, and with those cells recovered down to the 330 ps reserve and 10 ps
+# the ECO missed setup by 107 ps.
+export RECOVERY_KEEP_CONES = u_read_engine.discard_set u_read_engine.hold_set

@@ -52,11 +52,51 @@ proc recovery_slack {pins} {
   return [list $setup $hold]
 }
 
-# The cells that may move to a slower threshold voltage: no clock cell, no spare and no fixed cell
+# The combinational cells that the named registers' outputs reach before the next register
+proc recovery_cone {block prefixes} {
+  set cone [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0 && [[$inst getMaster] isSequential]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# The cells that may move to a slower threshold voltage: no clock cell, no spare, no fixed cell and none
+# of the kept cone
 proc recovery_candidates {block from} {
   set found {}
   foreach inst [$block getInsts] {
     if {![vt_standard_cell $inst] || [$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    if {[dict exists $::recovery_kept [$inst getName]]} {
       continue
     }
     if {[vt_clock_cell $inst]} {
@@ -144,8 +184,9 @@ proc recovery_pass {from to setup_margin hold_margin} {
   return $kept
 }
 
-proc power_recovery {setup_margin hold_margin report} {
+proc power_recovery {setup_margin hold_margin keep report} {
   set block [ord::get_db_block]
+  set ::recovery_kept [recovery_cone $block $keep]
   lassign [vt_counts $block] cells slvt_before
   set leakage_before [recovery_leakage $block]
   set setup_before [sta::worst_slack_cmd max]
@@ -165,6 +206,7 @@ proc power_recovery {setup_margin hold_margin report} {
   puts $out [format "%-24s %12s %12s" "" before after]
   puts $out [format "%-24s %12d %12d" "SLVT cells" $slvt_before $slvt_after]
   puts $out [format "%-24s %12d %12d" "cells" $cells $cells]
+  puts $out [format "%-24s %12d %12d" "cells kept in cones" [dict size $::recovery_kept] [dict size $::recovery_kept]]
   puts $out [format "%-24s %12.3f %12.3f" "cell leakage at SS (uW)" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
   puts $out [format "%-24s %12.1f %12.1f" "worst setup (ps)" [expr {$setup_before / 1e-12}] [expr {$setup_after / 1e-12}]]
   puts $out [format "%-24s %12.1f %12.1f" "worst hold (ps)" [expr {$hold_before / 1e-12}] [expr {$hold_after / 1e-12}]]
