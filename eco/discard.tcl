@@ -661,12 +661,16 @@ proc extract_routes {} {
   extract_for_timing $::env(ECO_RCX_RULES)
 }
 
-# The worst end of each pin under a margin in ps, over the scenes: a list of {name slack scene pin}, worst
-# first, in ps
-proc ends_under {delay margin scenes} {
+# The worst end of each pin under a margin in ps, over the scenes, of paths from one clock to another if
+# given: a list of {name slack scene pin}, worst first, in ps
+proc ends_under {delay margin scenes {from ""} {to ""}} {
   set worst [dict create]
+  set clocks {}
+  if {$from ne ""} {
+    set clocks [list -from [get_clocks $from] -to [get_clocks $to]]
+  }
   foreach scene $scenes {
-    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max [ps_in_units $margin] \
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene {*}$clocks -slack_max [ps_in_units $margin] \
       -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
       set full [get_full_name [$path_end pin]]
       set slack [expr {[$path_end slack] / 1e-12}]
@@ -771,11 +775,29 @@ if {[llength $ends] > 0} {
 # Mend hold with spare delay cells: each end under ECO_HOLD_MARGIN ps of hold slack in any scene of
 # either mode (FF binds) gets the nearest free delay cell in front of it, the router takes the new nets,
 # and the routes are extracted and timed again. Nothing else pads hold.
+proc hold_misses {scenes} {
+  set misses [ends_under min $::env(ECO_HOLD_MARGIN) $scenes]
+  set names {}
+  foreach miss $misses {
+    lappend names [lindex $miss 0]
+  }
+  foreach {from to} {lite_clk clk clk lite_clk} {
+    foreach miss [ends_under min $::env(ECO_CROSSING_HOLD_MARGIN) $scenes $from $to] {
+      if {[lindex $miss 0] ni $names} {
+        lappend misses $miss
+        lappend names [lindex $miss 0]
+      }
+    }
+  }
+  return [lsort -real -index 1 $misses]
+}
+
 set hold_cells 0
 set hold_before [scene_slacks $scenes]
 for {set round 0} {$round < 3} {incr round} {
-  set misses [ends_under min $::env(ECO_HOLD_MARGIN) $scenes]
-  puts "Hold round $round: [llength $misses] ends under $::env(ECO_HOLD_MARGIN) ps on the extracted routes"
+  set misses [hold_misses $scenes]
+  puts "Hold round $round: [llength $misses] ends under $::env(ECO_HOLD_MARGIN) ps, or under\
+    $::env(ECO_CROSSING_HOLD_MARGIN) ps between lite_clk and clk, on the extracted routes"
   if {[llength $misses] == 0} {
     break
   }
@@ -818,7 +840,7 @@ foreach {scene delay entry} $hold_after {
   puts [format "After the repairs, %s %s: %s" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $entry]
 }
 set hold_left {}
-foreach miss [ends_under min $::env(ECO_HOLD_MARGIN) $scenes] {
+foreach miss [hold_misses $scenes] {
   lassign $miss full slack scene
   set inst [$block findInst [file dirname $full]]
   if {$inst eq "NULL"} {
@@ -830,7 +852,7 @@ foreach miss [ends_under min $::env(ECO_HOLD_MARGIN) $scenes] {
     [expr {$spare eq "" ? "none" : [format "%s at %.2f um" [$spare getName] $gap]}]]
 }
 foreach left $hold_left {
-  puts "Hold under $::env(ECO_HOLD_MARGIN) ps left: $left"
+  puts "Hold under its margin left: $left"
 }
 
 # Report the binding: each cone gate, its spare and the distance from the mean of its pins

@@ -43,13 +43,14 @@ $(ECO_CONES): eco/discard_cones.sv eco/discard_cones.sdc tools/eco_cones.tcl too
 # ECO_HOLD_MARGIN ps of hold slack on the extraction of the detailed routes (ECO_RCX_RULES, every net
 # priced), timed in the func and shift modes at SS and FF (DR-44). The margin is kept for the spread
 # between that view and sign-off's. On paths of one clock it is small: the scan input behind
-# discard_set read 2.2 ps there and 2.4 ps at sign-off. It does not cover the lite_clk to clk
-# crossings, whose clock paths share nothing: the CONTROL bit's spare flop reads 18.2 ps there and
-# 7.8 ps at sign-off, which times clk's port and tree at FF 9 ps later.
+# discard_set read 2.2 ps there and 2.4 ps at sign-off. Ends between lite_clk and clk, whose clock
+# paths share nothing, get ECO_CROSSING_HOLD_MARGIN: the CONTROL bit's spare flop read 18.2 ps there
+# and 7.8 ps at sign-off, which times clk's port and tree at FF 9 ps later, and 3.8 ps at sign-off on
+# a later base.
 ECO_BUFFER_SPAN := 40
 ECO_BUFFER_REACH := 15
 ECO_VARIABLES := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=$(ECO_BUFFER_SPAN) ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_DELAY=15 ECO_HOLD_GUARD=10 \
+  MIN_CLK_ROUTING_LAYER=M4 ECO_ERROR_BIT=112 ECO_TRUNCATED_BIT=113 ECO_VT_REACH=4 ECO_BUFFER_SPAN=$(ECO_BUFFER_SPAN) ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_LONG_LAYERS=M6-M7 ECO_HOLD_MARGIN=5 ECO_CROSSING_HOLD_MARGIN=20 ECO_SETUP_MARGIN=5 ECO_HOLD_BUFFER_DELAY=15 ECO_HOLD_GUARD=10 \
   ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 eco: $(ECO_RESULTS)/5_route.odb
