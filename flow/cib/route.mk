@@ -47,7 +47,15 @@ export ROUTED_TRIM_AFTER_REPAIR = min
 export POWER_RECOVERY_TCL = $(FLOW_SCRIPTS)/power_recovery.tcl
 export RECOVERY_SETUP_MARGIN = 10
 export RECOVERY_HOLD_MARGIN = 8
-# Leave the cones that the discard and hold registers drive as the repair left them: the metal-only ECO
-# puts its cones in front of them, and with those cells recovered down to the 330 ps reserve and 10 ps
-# the ECO missed setup by 107 ps.
-export RECOVERY_KEEP_CONES = u_read_engine.discard_set u_read_engine.hold_set
+# Leave the cones that the decision loop's registers drive (loop_patterns of constraints/cib.sdc), the
+# discard and hold registers among them, as the repair left them. The metal-only ECO puts its cones in
+# front of the discard and hold registers and inside the loop. With those cells recovered down to the
+# reserves and 10 ps, the base kept 108.5 ps of loop slack (146.2 ps in release 1.3) and the ECO missed
+# setup by 100 ps and its loop by 20.7 ps.
+export RECOVERY_KEEP_CONES = u_order_queue.stage_* u_order_queue.head_* u_order_queue.next_valid* \
+  u_read_engine.g_lane*u_prefetch.first* u_read_engine.g_lane*u_prefetch.second* \
+  u_read_engine.g_lane*u_prefetch.has_* u_read_engine.g_lane*u_prefetch.held* \
+  u_read_engine.g_lane*u_prefetch.read_slot* u_read_engine.read_pointer* u_read_engine.left* \
+  u_read_engine.more* u_read_engine.final_next* u_read_engine.finish* u_read_engine.free_ptr* \
+  u_read_engine.packet_* u_read_engine.rd_addr* u_read_engine.rd_empty* u_read_engine.release_count* \
+  u_read_engine.record_credit* u_read_engine.discard_set* u_read_engine.hold_set*

@@ -52,14 +52,14 @@ proc recovery_slack {pins} {
   return [list $setup $hold]
 }
 
-# The combinational cells that the named registers' outputs reach before the next register
-proc recovery_cone {block prefixes} {
+# The combinational cells that the outputs of the registers matching the patterns reach before the next register
+proc recovery_cone {block patterns} {
   set cone [dict create]
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    foreach prefix $prefixes {
-      if {[string first $prefix $name] == 0 && [[$inst getMaster] isSequential]} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend nets [$iterm getNet]
