@@ -254,7 +254,7 @@ handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 
 # Both revisions to GDS with their spare cell reports, then the sign-off command at each level, the own
 # scripts on both revisions, the lockstep comparisons and the power report. The lane's run stands for both revisions,
-# since its database is the same.
+# since its database is the same. The lockstep comparisons run beside the power report, in a log of their own.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -263,10 +263,14 @@ signoff: layout final-eco report-spares
 	signoff run $(SIGNOFF_FLAGS) signoff/cib_lane.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/cib.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/cib_eco.toml || status=1; \
+	mkdir -p $(LOCKSTEP); \
+	{ $(MAKE) --no-print-directory lockstep lockstep-netlist lockstep-release lockstep-release-netlist \
+	  > $(LOCKSTEP)/signoff.log 2>&1; } & lockstep_job=$$!; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
-	$(MAKE) --no-print-directory lockstep lockstep-netlist lockstep-release lockstep-release-netlist || status=1; \
 	$(MAKE) --no-print-directory report-power report-power-idle || status=1; \
+	wait $$lockstep_job || status=1; \
+	cat $(LOCKSTEP)/signoff.log; \
 	exit $$status
 
 # Time a level's netlist and SPEF in a fresh session: level, mode, corner, folder of the netlist and SPEF,
