@@ -47,6 +47,9 @@ export ROUTED_TRIM_AFTER_REPAIR = min
 export POWER_RECOVERY_TCL = $(FLOW_SCRIPTS)/power_recovery.tcl
 export RECOVERY_SETUP_MARGIN = 10
 export RECOVERY_HOLD_MARGIN = 8
+# Judge slews against 304 ps, 5% under the libraries' 320 ps: sign-off read five pins at 321 to 323 ps
+# where the recovery's own extraction read them under 320 ps.
+export RECOVERY_SLEW_LIMIT = 304
 # Leave the cones that the decision loop's registers drive (loop_patterns of constraints/cib.sdc), the
 # discard and hold registers among them, as the repair left them. The metal-only ECO puts its cones in
 # front of the discard and hold registers and inside the loop. With those cells recovered down to the

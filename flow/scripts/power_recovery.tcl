@@ -191,6 +191,12 @@ proc power_recovery {setup_margin hold_margin keep report} {
   set leakage_before [recovery_leakage $block]
   set setup_before [sta::worst_slack_cmd max]
   set hold_before [sta::worst_slack_cmd min]
+
+  # Hold slews under a tighter limit than the libraries' while moving cells, for the spread between the
+  # router's extraction and sign-off's
+  if {[info exists ::env(RECOVERY_SLEW_LIMIT)]} {
+    set_max_transition $::env(RECOVERY_SLEW_LIMIT) [current_design]
+  }
   set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set moved {}
   foreach {from to} {SL L L R} {
