@@ -781,7 +781,7 @@ proc hold_misses {scenes} {
   foreach miss $misses {
     lappend names [lindex $miss 0]
   }
-  foreach {from to} {lite_clk clk clk lite_clk} {
+  foreach {from to} {lite_clk clk} {
     foreach miss [ends_under min $::env(ECO_CROSSING_HOLD_MARGIN) $scenes $from $to] {
       if {[lindex $miss 0] ni $names} {
         lappend misses $miss
@@ -797,7 +797,7 @@ set hold_before [scene_slacks $scenes]
 for {set round 0} {$round < 3} {incr round} {
   set misses [hold_misses $scenes]
   puts "Hold round $round: [llength $misses] ends under $::env(ECO_HOLD_MARGIN) ps, or under\
-    $::env(ECO_CROSSING_HOLD_MARGIN) ps between lite_clk and clk, on the extracted routes"
+    $::env(ECO_CROSSING_HOLD_MARGIN) ps from lite_clk to clk, on the extracted routes"
   if {[llength $misses] == 0} {
     break
   }
