@@ -43,7 +43,7 @@ $(ECO_CONES): eco/discard_cones.sv eco/discard_cones.sdc tools/eco_cones.tcl too
 # ECO_HOLD_MARGIN ps of hold slack on the extraction of the detailed routes (ECO_RCX_RULES, every net
 # priced), timed in the func and shift modes at SS and FF (DR-44). The margin is kept for the spread
 # between that view and sign-off's. On paths of one clock it is small: the scan input behind
-# discard_set read 2.2 ps there and 2.4 ps at sign-off. Ends between lite_clk and clk, whose clock
+# discard_set read 2.2 ps there and 2.4 ps at sign-off. Ends from lite_clk to clk, whose clock
 # paths share nothing, get ECO_CROSSING_HOLD_MARGIN: the CONTROL bit's spare flop read 18.2 ps there
 # and 7.8 ps at sign-off, which times clk's port and tree at FF 9 ps later, and 3.8 ps at sign-off on
 # a later base.
