@@ -325,9 +325,10 @@ lane insertion delay ahead of the top's leaves, and each gets delay buffers
 until the lane's registers, one lane insertion delay behind the pin, are no
 more than half a delay step (``CLOCK_DELAY_STEP``, 31 ps) ahead of the top's
 registers. No lag is added on purpose (review case DR-27). A delay buffer at
-a lane clock pin takes 47 to 49 ps, more than the step, so the lanes'
-registers end 23 to 32 ps after the top's in the clock tree stage's estimate
-(lines FLW-0956 of its log). That costs the lane-to-top paths up to 32 ps and
+a lane clock pin takes 44 to 49 ps, more than the step, so the lanes'
+registers end 12 to 22 ps after the top's in release 1.4's clock tree stage
+(23 to 32 ps in release 1.2; lines FLW-0956 of its log). That costs the
+lane-to-top paths up to 22 ps and
 gives it to the top-to-lane paths; the decision loop has no lane register and
 does not see it. Flat timing across the hierarchy checks the result.
 
@@ -345,20 +346,22 @@ at FF, where hold repair would pad the register block's request paths
 (``flow/cib/cts.mk``).
 
 The built trees give these figures at the slow corner, from the sign-off
-runs of commit 74ca267's clean run, whose layouts release 1.2 (commit 0c73f5a) repeats byte for byte, and the lane clock
-pins from the clock tree stage's log.
+runs of release 1.4's clean run of commit 973f646, the lane insertion delay
+from the lane's slow view and the lane clock pins from the clock tree
+stage's log. The register clock gates of release 1.4 made the lane's tree
+52 ps longer than release 1.2's and doubled the top's skew, most of it
+between gated and free leaves (DR-51).
 
 ==========================================================  ==================
 Figure                                                      Value
 ==========================================================  ==================
-lane insertion delay to its registers, no driving cell      150 ps
-lane clock skew                                             21.7 ps
-top ``clk`` mean arrival at its registers                   437 ps
-top ``lite_clk`` mean arrival at its registers              449 ps
-lane clock pins at the tap, then after one delay buffer     254 to 262 ps,
-                                                            302 to 311 ps
-lane registers after the top's registers (clock tree log)   23 to 32 ps
-top clock skew, port register skew                          46.3, 24.7 ps
+lane insertion delay to its registers, no driving cell      202 ps
+lane clock skew                                             15.5 ps
+top ``clk`` mean arrival at its registers                   521 ps
+lane clock pins at the tap, then after one delay buffer     285 to 295 ps,
+                                                            331 to 340 ps
+lane registers after the top's registers (clock tree log)   12 to 22 ps
+top clock skew, port register skew                          92.1, 27.9 ps
 worst register clock slew at the typical corner             25 ps
 ==========================================================  ==================
 
