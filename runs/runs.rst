@@ -377,3 +377,51 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,444
      - `Release 1.3 <013_release_1_3.rst>`_
+
+   * - 17
+     - 41166ab to 973f646
+     - ``cib_eco``
+     - gating sign-off, trials 2 and 3
+     - -184.7, -100.2
+     - --
+     - +3.8 (trial 3)
+     - --
+     - --
+     - --
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 18
+     - 973f646
+     - ``cib_lane``
+     - sign-off, PASS
+     - +55.4
+     - 0
+     - +13.6
+     - 1
+     - 0
+     - 1,615
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 18
+     - 973f646
+     - ``cib``
+     - sign-off, FAIL (electrical)
+     - +6.4
+     - 0
+     - +12.1
+     - 31
+     - 0
+     - 7,667
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 18
+     - 973f646
+     - ``cib_eco``
+     - sign-off, FAIL (slack, electrical)
+     - -40.1
+     - -110.8
+     - +8.3
+     - --
+     - 0
+     - 7,667
+     - `Release 1.4 <014_release_1_4.rst>`_
