@@ -847,10 +847,20 @@ margin, and where no slew or load limit breaks. Clock cells, the spares
 and fixed cells stay as they are. The port budgets of the routed top count
 from the registers' mean arrival on the routed tree, as sign-off does.
 
-The idle figures of release 1.3 are 85.3 mW for the block with every port
-enabled and the same with every port disabled: a disabled port closes no
-gate that traffic does not already close, and the macros, the free-running
-registers and the clock tree draw the rest.
+Release 1.4's run of commit 973f646 draws 133.05 mW by the sign-off
+command, 7.5% below release 1.3, and 133.62 mW by the own report. Its
+block by group, in mW: clock network 11.35 (1.72 of it in the 1,916 clock
+gates), registers 13.54, combinational 11.18, macros 43.95 by Liberty and
+53.60 stated. The read port of the four lanes went from 8.63 to 3.26 mW,
+the crossbar from 6.01 to 4.33 mW and the order queue from 1.66 to 0.45 mW
+(run record 014). The block leaks 7.37 mW, over the 7.24 mW bound, because
+the cones of the decision loop and of the discard and hold registers keep
+their SLVT cells for the loop margin and the discard reserve.
+
+The idle block draws 73.25 mW with every port enabled and the same with
+every port disabled (85.31 mW in release 1.3). A disabled port closes no
+gate that an idle port does not already close, and the macros, the
+free-running registers and the clock tree draw the rest.
 
 Port budgets
 ============

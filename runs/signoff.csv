@@ -3,50 +3,50 @@ cib,bench_cycles,2804
 cib,bench_drain_rate_pct,100
 cib,bench_idle_latency_cycles,12
 cib,bench_line_rate_pct,100
-cib,cell_area_um2,7443.59
+cib,cell_area_um2,7667.39
 cib,core_area_um2,60683.1
 cib,die_area_um2,61889.2
 cib,excepted_endpoints,37
 cib,exceptions,7
-cib,hold_slack_ns,0.01007
+cib,hold_slack_ns,0.012119
 cib,max_delays_ns,2.727
 cib,period_ns,0.909
-cib,power_mw,143.831
-cib,setup_slack_ns,0.046991
-cib,synth_cells,31786
-cib,timed_endpoints,44340
-cib,wire_length_um,712774
+cib,power_mw,133.049
+cib,setup_slack_ns,0.006353
+cib,synth_cells,32243
+cib,timed_endpoints,44878
+cib,wire_length_um,715470
 cib_eco,bench_cycles,2804
 cib_eco,bench_drain_rate_pct,100
 cib_eco,bench_idle_latency_cycles,12
 cib_eco,bench_line_rate_pct,100
-cib_eco,cell_area_um2,7443.59
+cib_eco,cell_area_um2,7667.39
 cib_eco,core_area_um2,60683.1
 cib_eco,die_area_um2,61889.2
 cib_eco,eco_cells_added_or_moved,0
 cib_eco,excepted_endpoints,37
 cib_eco,exceptions,7
-cib_eco,hold_slack_ns,0.002372
+cib_eco,hold_slack_ns,0.008313
 cib_eco,max_delays_ns,2.727
 cib_eco,period_ns,0.909
-cib_eco,power_mw,143.855
-cib_eco,setup_slack_ns,0.01711
-cib_eco,synth_cells,30250
-cib_eco,timed_endpoints,44344
-cib_eco,wire_length_um,714628
+cib_eco,power_mw,133.077
+cib_eco,setup_slack_ns,-0.040051
+cib_eco,synth_cells,30434
+cib_eco,timed_endpoints,44882
+cib_eco,wire_length_um,717778
 cib_lane,bench_cycles,2804
 cib_lane,bench_drain_rate_pct,100
 cib_lane,bench_idle_latency_cycles,12
 cib_lane,bench_line_rate_pct,100
-cib_lane,cell_area_um2,1590.71
+cib_lane,cell_area_um2,1615.46
 cib_lane,core_area_um2,8727.3
 cib_lane,die_area_um2,9135.54
 cib_lane,excepted_endpoints,4
 cib_lane,exceptions,3
-cib_lane,hold_slack_ns,0.010506
+cib_lane,hold_slack_ns,0.013554
 cib_lane,period_ns,0.909
-cib_lane,power_mw,27.6952
-cib_lane,setup_slack_ns,0.087931
-cib_lane,synth_cells,8474
-cib_lane,timed_endpoints,11876
-cib_lane,wire_length_um,108941
+cib_lane,power_mw,25.8766
+cib_lane,setup_slack_ns,0.055391
+cib_lane,synth_cells,8627
+cib_lane,timed_endpoints,12226
+cib_lane,wire_length_um,110319

@@ -1,0 +1,269 @@
+=====================================================
+Release 1.4: power recovery at the 1.1 GHz grade
+=====================================================
+
+Release 1.4 keeps every target of release 1.3, the spare cells and the
+metal-only ECO revision, and cuts the block's power. The cuts come from the
+breakdown of release 1.3's power (``make report-power``, specification
+"Power"): register banks that loaded on every cycle now stand behind clock
+gates, and a stage on the routed lane and top moves cells to slower
+threshold voltages where their slack allows.
+
+What changed since release 1.3
+------------------------------
+
+* RTL: the lane's read port, packer and record FIFO write stage, the
+  crossbar and the order queue's two-bit rows load only with valid data,
+  behind clock gates (specification, "Register clock gates"). Each change
+  was proved equal to its netlist, passed the locked bench and the mutants,
+  and compares with release 1.3's whole RTL with no mismatching cycle
+  (``make lockstep-release``). The design review of these gates is DR-46
+  to DR-59.
+* ``flow/scripts/power_recovery.tcl`` runs after the routed repair of both
+  levels: SLVT to LVT and LVT to RVT, the most leaking cells first, a move
+  kept only where every path through the cell and its drivers keeps the
+  setup margin (10 ps at the top, 50 ps in the lane) and the hold margin,
+  where a clocked cell leaves the design's worst slacks, and where no slew or
+  load limit breaks. Clock cells, spares, fixed cells and the cones that the
+  decision loop's registers drive (the discard and hold registers among
+  them) stay as the repair left them.
+* The routed top is timed with the port budgets counted from the registers'
+  mean arrival on the routed tree, as sign-off counts them
+  (``flow/scripts/tree_constraints.tcl``).
+* The lane's routed repair mends slew and load limits.
+* The decision spare clusters stand two among each control's readers.
+* The ECO's hold repair times the detailed routes in both modes at SS and
+  FF (DR-44), and pads ends between ``lite_clk`` and ``clk`` under 20 ps.
+* ``make report-power`` and ``make report-power-idle`` give the power by
+  group, unit and threshold voltage with each unit's clock gating, and hold
+  the block's leakage to 7.24 mW. ``make report-spares`` maps each unit's
+  distance to the nearest free spare of each function (DR-45).
+* ``signoff/cib.toml`` and ``signoff/cib_eco.toml`` hold ``power_mw`` to
+  136.6 mW.
+
+Trials
+------
+
+Each trial rebuilt the lane and the top from the stage that changed, ran
+the ECO on the new base and timed all three with the sign-off command's
+``slack``, ``electrical`` and ``power`` checks (``frozen`` at the ECO).
+Power is the sign-off figure of each level alone; the block is the top's
+figure with four times the lane's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Trial
+     - Lane and base top
+     - ECO
+   * - 1: lane read port gated, recovery most slack first, routed top
+       timed with the port budgets of the clock tree stage
+     - top setup -20.0 ps on ``m_axis_rec_tready`` into the record output
+       stage, read +9.9 ps by the recovery; four slews over 0.32 ns after
+       recovery (``rebuffer8209/Y`` 0.409 ns)
+     - not run
+   * - 2: all five gated units; routed top timed with the budgets of its
+       routed tree; recovery most leaking first, with the drivers' slack,
+       the design's slacks for clocked cells and the slew and load limits
+     - lane +55.4 ps, 25.873 mW, one slew over (``hold2582/Y`` 0.384 ns,
+       from routing, not the recovery); top +9.6 / +9.1 ps, 29.207 mW,
+       1,951 SLVT cells; block 132.7 mW
+     - setup -184.7 ps: ``hold_set`` stood 73 um from ``discard_set``, and
+       11 of the loop's 41 gates went to RVT grid spares
+   * - 3: two decision clusters among each control's readers; the lane's
+       routed repair mends limits
+     - lane +55.4 / +13.6 ps, 25.877 mW; top +7.7 / +11.4 ps, 29.287 mW;
+       loop +108.5 ps (146.2 ps in release 1.3); block 132.8 mW
+     - setup -100.2 ps into ``stage_bytes``, loop -20.7 ps, both on base
+       cells that the recovery had taken down to the reserves and 10 ps;
+       hold +3.8 ps on the ``lite_clk`` to ``clk`` path into the CONTROL
+       bit's spare flip-flop
+   * - 4 (the release): recovery leaves the cones of the loop's registers,
+       the discard and hold registers among them; the ECO pads ends
+       between ``lite_clk`` and ``clk`` under 20 ps
+     - see below
+     - see below
+
+Trial 1's port miss came from the flow, not from the recovery alone. The
+clock tree stage picks the register at the mean clock arrival as the
+reference of every port budget, by the tree's estimate. On the routed tree
+another register is at the mean, about 30 ps earlier, so every later stage
+timed the ports 30 ps too easy. The route stage now counts the budgets
+again from the routed tree, as sign-off does.
+
+Trial 2's ECO miss came from the placement: with the new RTL the placer put
+``hold_set`` among its readers, 73 um from ``discard_set``, while the four
+decision clusters stood at the mean of both registers' readers. Trial 3's
+came from the recovery: the cells of the loop and of the discard and hold
+registers' cones had only the reserves and 10 ps left, where the repair had
+left them up to 40 ps more, and the ECO's cones took that too.
+
+The leakage bound
+-----------------
+
+The block's leakage at TT is bounded by release 1.1's 7.24 mW. The macros'
+typical-only Liberty gives 7.218 mW of it, so the cells of the four lanes
+and the top may leak 22 uW. The lanes leak 1.4 uW each in RVT and LVT. The
+top leaked 168 uW in release 1.3, 159 uW of it in its 9,598 SLVT cells.
+Three recoveries were tried on the routed top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Recovery
+     - SLVT cells left
+     - top cells at TT (estimate)
+     - ECO
+   * - most slack first, on release 1.3's routed top (a scratch run)
+     - 1,120
+     - 37 uW
+     - not run
+   * - most leaking first, with the drivers', clocked cells' and limits'
+       checks (trials 2 and 3)
+     - 1,951
+     - 45 uW
+     - setup -184.7 and -100.2 ps
+   * - as the second, leaving the loop's and the discard and hold
+       registers' cones alone (the release)
+     - 8,115
+     - 142 uW (sign-off: block 7.37 mW)
+     - see below
+
+The estimates price each cell by its master's leakage in release 1.3's
+sign-off power report. Of the 1,794 SLVT cells that the second recovery
+left, 1,405 lie on paths from ``discard_set`` and ``hold_set`` into the
+prefetched head records, the paths that the base closes 330 ps early for
+the metal-only ECO, and most of the rest on the decision loop, which the
+base closes 100 ps early. Even the first recovery, which left those paths
+at their reserves and took the ECO's margin with them, kept the top over
+the 16 uW that the bound leaves it. The bound cannot be met at 0.909 ns
+with both reserves, which the release keeps, so it stays in
+``signoff/pending``.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean clone of
+commit 973f646 with an empty build folder, in 105 minutes at 8 threads. It
+ended with exit 2. The clone stood outside ``/work``, so the sign-off command found no
+lock to compare at the lane and the base top (N/A); a lock run of the same
+commit passed at all three levels.
+
+* ``cib_lane``: SIGNOFF PASS, 27 checks.
+* ``cib``: SIGNOFF FAIL. Every check passed but ``electrical``: five pins
+  at 321.7 to 322.8 ps of slew against 320 ps at SS, which the recovery
+  left. Its goals passed, ``power_mw`` 133.05 against 136.6 among them.
+* ``cib_eco``: SIGNOFF FAIL on ``slack`` and ``electrical``. Setup misses
+  by 40.1 ps at SS on the register block's read of CONTROL bit 8
+  (``request_word`` to ``read_data[8]``), 17 ends in all; nine pins reach
+  326.6 ps of slew. Hold is +8.3 ps, the frozen check counts 0, 0, 0 and
+  0 with the base layers unchanged, and ``power_mw`` is 133.08.
+
+After the run the recovery judges slews against 304 ps
+(``RECOVERY_SLEW_LIMIT``). The top rebuilt with it, and its ECO, gave the
+same slacks, and a gating run of ``slack`` and ``electrical`` at the top
+passed (+6.4 / +12.1 ps). The ECO's misses stay.
+
+Why the ECO misses
+------------------
+
+The ECO's own timing after its repairs reads -61.3 ps at SS on the same
+read of CONTROL bit 8, -13 to -28 ps on the register block's other read
+data and the order queue's read rows, and -13.3 ps on the loop, into lane
+1's head record. Its worst loop path starts at lane 0's head record flag
+(``first[112]``), an SDFHx1 that drives its new 20.7 fF load with a
+248 ps edge; release 1.3's base had an SDFHx3 there. The path then crosses
+140 um to the decision clusters: with the new RTL the placer put the
+discard and hold registers, and so the clusters, at y = 161 um, against
+252 um in release 1.3, nearer lanes 1 and 2 than lane 0. Release 1.3's ECO
+kept 59.4 ps on its loop with 146.2 ps in the base; this base keeps
+110.6 ps. Two changes that this analysis points to were not run: a strong
+drive for the head record flag registers in the base, and placing the
+decision clusters, and the registers, at the mean of the lanes' flags.
+
+Own scripts and lockstep
+------------------------
+
+On the base, scan shift (the lane's 4 chains, the top's 29 with 6,267
+bits), the four-state check, the layout targets (SLVT 0% in the lane,
+15.3% in the top) and the loop margin (+110.6 ps, 100 ps asked) passed.
+Flat timing failed at SS in ``func``: -32.4 ps on ``m_axis_pkt_tready``
+into the egress FIFO's clock gate enable and output stage, where sign-off,
+which times the lanes by their views, reads +4.7 to +6.5 ps. Hold passed
+at +12.2 ps. On the ECO revision the same scripts passed but flat timing
+(-61.3 ps, hold +8.4 ps) and the loop (-13.3 ps). The four lockstep
+comparisons, against the first complete read engine and against release
+1.3's whole RTL, each on the RTL and on the final netlists of both
+revisions, ran 16 runs each with no mismatching cycle
+(``signoff/lockstep.txt``). ``make report-power`` failed on leakage alone
+(``signoff/power.txt``), so ``make report-power-idle`` did not run in the
+run; it ran afterwards in the same build.
+
+Before and after
+----------------
+
+Release 1.3 figures come from its clean run of commit 6951198 and, for the
+breakdown, from ``make report-power`` on that build; release 1.4 figures
+from this run. Slacks are the sign-off command's unless an own script is
+named. Power is the typical corner's; the sign-off figure of a top holds
+its four lanes.
+
+========================================  ======================  ======================
+Figure                                    1.3 (6951198)           1.4 run (973f646)
+========================================  ======================  ======================
+power, sign-off: lane                     27.70 mW                25.88 mW
+power, sign-off: base top with lanes      143.83 mW               133.05 mW (goal 136.6)
+power, sign-off: ECO top with lanes       143.86 mW               133.08 mW
+power, own report: block, base            145.15 mW               133.62 mW
+idle, every port enabled, block           85.31 mW                73.25 mW
+idle, every port disabled, block          85.31 mW                73.25 mW
+leakage, block, sign-off                  7.39 mW                 7.37 mW (bound 7.24)
+leakage, top's SLVT cells (own report)    0.170 mW, 9,598 cells   0.143 mW, 8,115 cells
+SLVT, LVT share: lane                     0%, 7.0%                0%, 5.9%
+SLVT, LVT share: base top                 19.1%, 6.0%             15.3%, 5.9%
+lane setup, hold                          +87.9, +10.5 ps         +55.4, +13.6 ps
+base top setup, hold                      +47.0, +10.1 ps         +6.4, +12.1 ps
+ECO top setup, hold                       +17.1, +2.4 ps          -40.1, +8.3 ps
+loop slack at SS, base (own script)       +146.2 ps               +110.6 ps
+loop slack at SS, ECO (own script)        +59.4 ps                -13.3 ps
+flat timing, base: setup, hold            +24.1, +10.2 ps         -32.4, +12.2 ps
+flat timing, ECO: setup, hold             +16.9, +2.2 ps          -61.3, +8.4 ps
+ECO: added, removed, resized, moved       0, 0, 0, 0              0, 0, 0, 0
+ECO: nets rerouted (sign-off)             373                     424
+static IR drop: lane, base top, ECO top   0.69%, 1.31%, 1.31%     0.72%, 1.22%, 1.22%
+wire length: base top, ECO top            712,774, 714,628 um     715,470, 717,778 um
+global route overflow: lane, base top     2, 13 tracks            1, 31 tracks
+detailed route violations, all levels     0                       0
+cells placed: lane, base top              11,356, 50,170          11,360, 52,914
+die area                                  61,889.2 um2            61,889.2 um2
+========================================  ======================  ======================
+
+The block by group and by unit, own report, workload run (mW):
+
+================================  =======  =======
+Group or unit                     1.3      1.4
+================================  =======  =======
+clock buffers and inverters       10.37    9.63
+clock gates                       0.84     1.72
+registers                         22.59    13.54
+combinational                     13.80    11.18
+macros, Liberty                   43.95    43.95
+macros, stated                    53.60    53.60
+lane read port (four)             8.63     3.26
+crossbar                          6.01     4.33
+order queue                       1.66     0.45
+lane packer (four)                3.99     3.46
+lane record FIFO, Liberty (four)  2.79     2.04
+lane decoder (four)               3.36     3.36
+read engine                       4.03     3.83
+egress FIFO, Liberty              5.69     5.33
+================================  =======  =======
+
+The register power fell by 9.1 mW and the combinational by 2.6 mW, the
+latter mostly because ``rd_data`` now holds between reads, so the long
+wires from the lanes to the crossbar switch less. The 1,900 clock gates
+(947 in release 1.3) draw 0.9 mW more. The figures leave out glitch power,
+since the simulation has no cell delays, and rest on the macros'
+typical-only models with the stated power per macro added.
