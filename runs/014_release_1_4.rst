@@ -267,3 +267,26 @@ wires from the lanes to the crossbar switch less. The 1,900 clock gates
 (947 in release 1.3) draw 0.9 mW more. The figures leave out glitch power,
 since the simulation has no cell delays, and rest on the macros'
 typical-only models with the stated power per macro added.
+
+Hand-off and pictures
+---------------------
+
+``make handoff`` ran afterwards in the same checkout and ended with exit
+0. For each level, mode and corner of both revisions, the plain hand-off
+SDC and the project's constraints gave the same worst setup and hold and
+the same worst slack at every port within 0.0005 ps
+(``signoff/handoff.txt``). Its sessions read the layout tool's SPEF: the
+base top reads +4.7 ps of setup at SS and +12.2 ps of hold at FF there,
+the ECO -61.3 and +8.4 ps. ``make runs-pictures runs-pictures-eco`` redrew
+``cib_final.png``, ``cib_eco_final.png``, ``cib_lane_final.png``,
+``spares_base.png``, ``spares_eco.png`` and ``spares_decision_eco.png``,
+the last with its window moved to the new decision clusters (97 to 132 by
+135 to 170 um); release 1.3's are kept as ``*_6951198.png``.
+
+What was not run
+----------------
+
+* The full sign-off of the top rebuilt with ``RECOVERY_SLEW_LIMIT``, and
+  of its ECO: only ``slack`` and ``electrical`` of the base top were run.
+* The two base changes that the ECO's analysis points to.
+* A lockstep or power run of the top rebuilt after the release run.
