@@ -290,3 +290,6 @@ What was not run
   of its ECO: only ``slack`` and ``electrical`` of the base top were run.
 * The two base changes that the ECO's analysis points to.
 * A lockstep or power run of the top rebuilt after the release run.
+
+``make ci`` passed in fresh clones of commit 973f646 (1,020 s) and of
+f4a111a (848 s), run as CI runs it (``signoff/ci.txt``).
