@@ -56,10 +56,10 @@ LANE_VIEWS := $(LANE)/views
 
 views-lane abstract-lane: $(LANE_VIEWS)/cib_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/cib_lane_$(corner).lib)
 
-$(LANE_VIEWS)/cib_lane.lef $(LANE_VIEWS)/cib_lane_slow.lib &: $(LANE_RESULTS)/6_final.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
+$(LANE_VIEWS)/cib_lane.lef $(LANE_VIEWS)/cib_lane_slow.lib $(LANE_VIEWS)/registers.txt &: $(LANE_RESULTS)/6_final.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
 	mkdir -p $(LANE_VIEWS)
 	$(call layout_script,flow/scripts/abstract.tcl,$(LANE_VIEWS)/slow.log,$(call abstract_variables,slow) \
-	  ABSTRACT_LEF=$(LANE_VIEWS)/cib_lane.lef)
+	  ABSTRACT_LEF=$(LANE_VIEWS)/cib_lane.lef ABSTRACT_REGISTERS=$(LANE_VIEWS)/registers.txt)
 
 $(LANE_VIEWS)/cib_lane_typical.lib $(LANE_VIEWS)/cib_lane_fast.lib: $(LANE_VIEWS)/cib_lane_%.lib: \
   $(LANE_RESULTS)/6_final.odb $(LANE)/constraints.sdc flow/scripts/abstract.tcl
@@ -80,11 +80,13 @@ synth-top: $(TOP)/synth/cib.v
 # at 0.909 ns, synthesis left a ripple of six FAx1 carries (330 ps) in the loop (run record 011).
 TOP_LOOP_RESERVE := $(shell sed -n 's/^export LOOP_RESERVE = //p' flow/cib/config.mk)
 TOP_DISCARD_RESERVE := $(shell sed -n 's/^export DISCARD_RESERVE = //p' flow/cib/config.mk)
+TOP_READ_DATA_RESERVE := $(shell sed -n 's/^export READ_DATA_RESERVE = //p' flow/cib/config.mk)
 
 $(TOP)/synth/cib.v: $(RTL) $(TOP_SDC) $(PERIOD_FILE) $(LANE_VIEWS)/cib_lane_slow.lib tools/synth.tcl tools/tools.mk \
   flow/cib/config.mk
 	$(call synthesize,cib,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RAM_64_LIB) $(abspath $(LANE_VIEWS)/cib_lane_slow.lib),\
-	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane,LOOP_RESERVE='$(TOP_LOOP_RESERVE)' DISCARD_RESERVE='$(TOP_DISCARD_RESERVE)')
+	  $(RAM_64_LEF) $(abspath $(LANE_VIEWS)/cib_lane.lef),cib_lane,LOOP_RESERVE='$(TOP_LOOP_RESERVE)' DISCARD_RESERVE='$(TOP_DISCARD_RESERVE)' \
+	  READ_DATA_RESERVE='$(TOP_READ_DATA_RESERVE)')
 
 # Top floorplan and placement
 place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc abstract-lane
@@ -144,7 +146,7 @@ $(1)/6_final.odb: $(1)/5_route.odb flow/$(3)/finish.mk $(5)
 endef
 $(eval $(call layout_stages,$(LANE_RESULTS),$(LANE),cib_lane,,,tools/routed_repair.tcl flow/scripts/power_recovery.tcl \
   flow/scripts/vt_swap.tcl))
-$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds,\
+$(eval $(call layout_stages,$(TOP_RESULTS),$(TOP),cib,$(LANE_VIEWS)/latency_slow.txt $(LANE_VIEWS)/registers.txt flow/scripts/cts_regions.tcl,$(LANE)/final/cib_lane.gds,\
   tools/routed_repair.tcl tools/eco_route.tcl flow/scripts/scan_port_buffers.tcl flow/scripts/hold_trim.tcl flow/scripts/vt_swap.tcl \
   flow/scripts/power_recovery.tcl flow/scripts/tree_constraints.tcl))
 

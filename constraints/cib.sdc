@@ -96,6 +96,17 @@ if {$loop_reserve > 0} {
   set discard_launch [concat [registers_matching $all_register_cells u_read_engine.discard_set*] \
     [registers_matching $all_register_cells u_read_engine.hold_set*]]
   set_max_delay [expr {$clk_period - 30 - [sdc_setting DISCARD_RESERVE 330]}] -from $discard_launch
+
+  # Keep READ_DATA_RESERVE of the register block's read data for the ECO as well. Its rule adds a CONTROL
+  # bit: the bit's read term goes in front of read_data[8] on spare gates, and the decode of its write loads
+  # request_word. On release 1.4's base that cost 117 ps at SS, where the base kept 69 to 77 ps, and the ECO
+  # missed by 40.1 ps (run record 014).
+  set read_data_registers [registers_matching $all_register_cells u_control.u_registers.read_data*]
+  if {[llength $read_data_registers] == 0} {
+    error "cib.sdc: no register matches u_control.u_registers.read_data*"
+  }
+  set_clock_uncertainty -setup [expr {30 + [sdc_setting READ_DATA_RESERVE 150]}] \
+    [get_pins -of_objects $read_data_registers -filter "is_clock == 1"]
 }
 
 # Port groups
@@ -117,13 +128,17 @@ set core_outside [at_mean_arrival clk]
 set lite_outside [at_mean_arrival lite_clk]
 
 # Ingress from the MAC
+# The layout flow adds FLAT_INPUT_SHIFT to the core inputs' budgets: the amount by which the block's mean
+# clock arrival, with the lanes' registers counted, is later than the top's own (flow/scripts/tree_constraints.tcl).
+# Sign-off and the hand-off constraints leave it at 0.
+set input_shift [sdc_setting FLAT_INPUT_SHIFT 0]
 set ingress_budget [dict get {func 400 shift 4000} $mode]
-set_input_delay {*}$core_outside -max $ingress_budget $ingress_inputs
+set_input_delay {*}$core_outside -max [expr {$ingress_budget + $input_shift}] $ingress_inputs
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
 
 # Egress to the DMA engine
 set egress_budget [dict get {func 450 shift 4000} $mode]
-set_input_delay {*}$core_outside -max $egress_budget $egress_inputs
+set_input_delay {*}$core_outside -max [expr {$egress_budget + $input_shift}] $egress_inputs
 set_input_delay {*}$core_outside -min 0 $egress_inputs
 set_output_delay {*}$core_outside -max $egress_budget $egress_outputs
 set_output_delay {*}$core_outside -min 0 $egress_outputs

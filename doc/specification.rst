@@ -228,7 +228,17 @@ discard and hold registers are closed 330 ps early (``DISCARD_RESERVE``),
 because the metal-only ECO puts its cones in front of them, with the head
 records' flags from up to 230 um away. Releases 1.0 to 1.2 closed them 250 ps
 early, which left the metal-only ECO 94 ps short, and 400 ps took the base's
-own loop margin down to 65.6 ps (run record 013). ``flow/scripts/report_loop.tcl``
+own loop margin down to 65.6 ps (run record 013). Two more reserves serve
+the ECO. The flow closes the register block's read data 150 ps early
+(``READ_DATA_RESERVE``), since the ECO reads its CONTROL bit through spare
+gates in front of ``read_data[8]`` and decodes its write from
+``request_word``: release 1.4's first base kept 69 to 77 ps there, the ECO
+cost 117 ps, and it missed by 40.1 ps. The head record flag registers, which
+the ECO's flag tests load, are ``SDFHx4`` (``SPARE_FLAG_MASTER``), set after
+global placement and held at that size once the tree is built, because the
+repairs size them by their base loads alone: that base's lane 0 flag was an
+``SDFHx1`` and drove the ECO's load with a 232 ps edge (run record 014).
+``flow/scripts/report_loop.tcl``
 reports the group on the routed top and fails under 100 ps. Any later
 restructuring of the loop must keep the cycle-by-cycle behavior of all ports
 (see `Lockstep comparison`_).
@@ -869,6 +879,18 @@ Budgets count from the mean clock arrival at the registers. The top's budgets
 are the locked limits, listed in the integration notes. These are the inputs
 to the lane budgets below: 0.40 ns on ingress, 0.45 ns on the egress outputs
 and both ``tready`` inputs, and 1.1 ns on AXI4-Lite.
+
+Sign-off times the top with the lanes' views, and counts the mean from the
+top's registers alone. Flat timing, like the block's integrator, counts the
+lanes' registers too, whose mean arrival is later: in release 1.4's first
+run the mean moved 27 ps and the ``tready`` paths into the egress FIFO's clock
+gates, which sign-off read at +6.4 ps, missed flat by 32.4 ps. The layout
+flow therefore closes the core inputs against the later of the two means:
+``flow/scripts/tree_constraints.tcl`` weighs each lane's registers (their
+count from the lane's view) at the lane clock pin's arrival plus the lane's
+own mean insertion delay, and adds the move, with a margin of 20 ps, to the
+ingress and ``tready`` budgets (``FLAT_INPUT_SHIFT``). Sign-off and the
+hand-off constraints leave it at 0.
 
 Every signal that crosses a lane edge, other than the ingress, has a
 register on both sides, and the lane clock pins are taken early so that both

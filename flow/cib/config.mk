@@ -45,6 +45,8 @@ export MAX_ROUTING_LAYER = M7
 # hold registers 330 ps early, since the ECO puts its cones in front of them (constraints/cib.sdc)
 export LOOP_RESERVE = 100
 export DISCARD_RESERVE = 330
+# and the register block's read data 150 ps early, since the ECO's CONTROL bit is read there
+export READ_DATA_RESERVE = 150
 
 # Placement, with the scan chains stitched once the cells have places. The lanes' own
 # chains pass from the top's ports to the lane pins in the netlist.
@@ -71,6 +73,8 @@ export SPARE_HEAD_MIX = NAND2x1 4 NOR2x1 3 INVx2 2 AOI21x1 1 AOI22x1 1 OAI21x1 1
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L
 export SPARE_CLOCK = clk
 export SPARE_FLAG_BITS = 112 113
+# The flag registers themselves get the strongest scan flop, since the ECO loads them (flow/scripts/top_spares.tcl)
+export SPARE_FLAG_MASTER = SDFHx4_ASAP7_75t_R
 export SPARE_DENSE_STEP = 3.0
 export SPARE_ROW_WIDTH = 2.7
 export SPARE_GRID_PITCH = 16.0 27.0

@@ -37,3 +37,11 @@ export BLOCK_LATENCY_FILE = $(LANE_VIEWS)/latency_slow.txt
 # reach, with 171% of the cell area still free in the core (run record 011).
 export REPAIR_CLOSE_REACHABLE = 1
 export REPAIR_AREA_PER_PERIOD = 10
+# The lane's register count, with which flow/scripts/tree_constraints.tcl weighs the lanes into the
+# mean clock arrival that the core inputs' budgets count from, at the corner of BLOCK_LATENCY_FILE
+export BLOCK_REGISTERS_FILE = $(LANE_VIEWS)/registers.txt
+export FLAT_SHIFT_CORNER = slow
+# Flat timing read the tready ends 39 ps behind sign-off, of which the mean's move gave 27 ps (run record
+# 014). The routed top's own timing sees less of the move than flat timing does: with a margin of 12 ps
+# it read a shift of 17.0 ps and flat timing then read +0.4 ps on those ends. The margin covers the rest.
+export FLAT_SHIFT_MARGIN = 20

@@ -31,6 +31,18 @@ if {[info exists ::env(ABSTRACT_LATENCY)]} {
   close $file
 }
 
+# Record how many registers the block's tree clocks, which a parent weighs its mean clock arrival by
+if {[info exists ::env(ABSTRACT_REGISTERS)]} {
+  set registers [llength [all_registers -edge_triggered -cells]]
+  if {$registers == 0} {
+    error "abstract.tcl: the block has no edge-triggered register"
+  }
+  set file [open $::env(ABSTRACT_REGISTERS) w]
+  puts $file $registers
+  close $file
+  puts "Registers of the block: $registers"
+}
+
 # Leave the source latency out of the arcs
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_LIB)

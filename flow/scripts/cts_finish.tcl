@@ -221,6 +221,37 @@ report_clock_skew -digits 1
 # Free the hold buffer cells, which the platform bars with the other small drives
 unset_dont_use [get_lib_cells */HB*]
 
+# Hold the head record flags at the drive that flow/scripts/top_spares.tcl gave them, now that the tree
+# has reached their clock pins. The repair after the tree priced them by their base loads alone and took
+# them back to SDFHx1 to SDFHx3, but the ECO's loads come later. The later repairs and the threshold
+# voltage recovery leave cells that are not to be touched as they are.
+if {[info exists ::env(SPARE_FLAG_MASTER)]} {
+  set flag_prefixes {}
+  foreach lane {0 1 2 3} {
+    foreach record {first second} {
+      foreach bit $::env(SPARE_FLAG_BITS) {
+        lappend flag_prefixes "u_read_engine.g_lane\\\[$lane\\\].u_prefetch.$record\\\[$bit\\\]\$_"
+      }
+    }
+  }
+  set held 0
+  foreach inst [$block getInsts] {
+    foreach prefix $flag_prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        if {[[$inst getMaster] getName] ne $::env(SPARE_FLAG_MASTER)} {
+          utl::error FLW 959 "Head record flag [$inst getName] is a [[$inst getMaster] getName], not a $::env(SPARE_FLAG_MASTER)."
+        }
+        $inst setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  if {$held != [llength $flag_prefixes]} {
+    utl::error FLW 981 "Found $held head record flags, not [llength $flag_prefixes]."
+  }
+  utl::info FLW 982 "Head record flags held at $::env(SPARE_FLAG_MASTER): $held."
+}
+
 # Set the level's repair prices (tools/layout_commands.tcl). They are stored in the design, so the
 # repairs of the later stages keep them.
 set_repair_prices

@@ -79,8 +79,13 @@ proc trim_hold_buffers {margin guard most} {
       if {[$iterm getInst] eq $inst} {
         continue
       }
+      # A load held at its size (the head record flags) may still move to the buffer's input net
+      set load [$iterm getInst]
+      set untouchable [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $untouchable
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output

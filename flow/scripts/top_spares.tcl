@@ -100,6 +100,30 @@ foreach lane {0 1 2 3} {
   lappend clusters [list head_lane$lane $x $y $::env(SPARE_HEAD_MIX) SL]
 }
 
+# Give the head record flags a strong drive. The ECO's rule reads each flag beside its base loads and
+# carries it to the decision clusters: on release 1.4's base, lane 0's first[112] was an SDFHx1, which
+# drove its 19 fF in the ECO with a 232 ps edge and took 191 ps of the loop path that missed by 13 ps
+# (run record 014).
+set flag_master [$db findMaster $::env(SPARE_FLAG_MASTER)]
+if {$flag_master eq "NULL"} {
+  utl::error FLW 983 "No master $::env(SPARE_FLAG_MASTER)."
+}
+set swapped 0
+set flags 0
+foreach lane {0 1 2 3} {
+  foreach record {first second} {
+    foreach bit $::env(SPARE_FLAG_BITS) {
+      set inst [register_named "u_read_engine.g_lane\\\[$lane\\\].u_prefetch.$record\\\[$bit\\\]"]
+      incr flags
+      if {[[$inst getMaster] getName] ne [$flag_master getName]} {
+        $inst swapMaster $flag_master
+        incr swapped
+      }
+    }
+  }
+}
+utl::info FLW 984 "Head record flags: $flags registers, $swapped moved to $::env(SPARE_FLAG_MASTER)."
+
 lassign [mean_place u_control.u_registers.] registers_x registers_y
 lappend clusters [list registers_0 [expr {$registers_x - $step}] $registers_y $::env(SPARE_FULL_MIX) L]
 lappend clusters [list registers_1 [expr {$registers_x + $step}] $registers_y $::env(SPARE_FULL_MIX) L]
