@@ -27,7 +27,7 @@ if {[info exists ::env(VT_SWAP_TCL)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   source $::env(VT_SWAP_TCL)
   vt_swap $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_ROUNDS) $::env(VT_SLVT_SHARE) $::env(VT_SWAP_PATHS) \
-    $::env(VT_HOLD_GUARD)
+    $::env(VT_HOLD_GUARD) [expr {[info exists ::env(VT_SWAP_KEEP_CLOCK)] ? $::env(VT_SWAP_KEEP_CLOCK) : 0}]
 }
 
 # Repair setup, hold and limits on extracted wires, route the changes and extract

@@ -25,6 +25,12 @@ export VT_SWAP_PATHS = 5000
 # has no cell budget. A guard of 0 left three RVT cells on the tready path to the record output stage, 16.6 ps
 # short at the end of the flow (run record 011).
 export VT_HOLD_GUARD = -1000
+# The swap may take clock buffers and gates, on the launch side of a late path. In the second release 1.4
+# run that clocked 38 head registers of the egress output stage 46 to 52 ps before the mean arrival at SS,
+# past the 5% of the period (45.5 ps) that sign-off allows at registers on port paths. VT_SWAP_KEEP_CLOCK
+# = 1 keeps every clock cell, ports the clock cells of the registers on port paths. Neither is set: with
+# 1 the flow's timing missed the discard reserve by 48.5 ps, and with ports the ECO revision missed setup
+# by 262.6 ps at sign-off, although its port skew passed (run record 014).
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl

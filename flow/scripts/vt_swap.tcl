@@ -56,6 +56,60 @@ proc vt_clock_cell {inst} {
   return 0
 }
 
+# The clock cells between the clock ports and the registers on port paths: registers that a data input
+# reaches, or that reach a data output, scan ports aside. Sign-off holds those registers within 5% of the
+# period of the mean arrival, so the cells that clock them keep the threshold voltage of the balanced tree.
+proc vt_port_clock_cells {block} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
+    set odb_inst [$block findInst [get_full_name $inst]]
+    if {$odb_inst ne "NULL" && [[$odb_inst getMaster] getType] eq "CORE" && [$odb_inst findITerm CLK] ne "NULL"} {
+      dict set registers [get_full_name $inst] $odb_inst
+    }
+  }
+  set cells [dict create]
+  dict for {name odb_inst} $registers {
+    set iterm [$odb_inst findITerm CLK]
+    for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || [dict exists $cells [$driver getName]]} {
+        break
+      }
+      dict set cells [$driver getName] 1
+      set iterm [$driver findITerm A]
+      if {$iterm eq "NULL"} {
+        set iterm [$driver findITerm CLK]
+      }
+    }
+  }
+  utl::info FLW 985 "Clock cells kept for [dict size $registers] registers on port paths: [dict size $cells]."
+  return $cells
+}
+
+# keep_clock: 0 swaps every cell, 1 keeps every clock cell, ports keeps the clock cells of the registers
+# on port paths (vt_port_clock_cells)
 proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -64,6 +118,10 @@ proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
   set swapped [dict create R 0 L 0]
   set guarded 0
   set worst_before [sta::worst_slack_cmd max]
+  set port_clock [dict create]
+  if {$keep_clock eq "ports"} {
+    set port_clock [vt_port_clock_cells $block]
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $most \
       -endpoint_path_count 1 -sort_by_slack]
@@ -87,7 +145,7 @@ proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
         if {$inst eq "NULL" || ![vt_standard_cell $inst] || [$inst isDoNotTouch]} {
           continue
         }
-        if {$keep_clock && [vt_clock_cell $inst]} {
+        if {$keep_clock eq "ports" ? [dict exists $port_clock $name] : ($keep_clock && [vt_clock_cell $inst])} {
           continue
         }
         set flavor [vt_flavor [[$inst getMaster] getName]]
