@@ -19,6 +19,8 @@ and "The discard ECO" alone. DR-44 and DR-45 come from the read of release
 register clock gates of release 1.4, made from the requirements and the
 specification's sections "Lane partition", "Arrival-order queue", "Crossbar
 and egress", "Clocking", "Register clock gates" and "Modes and scan" alone.
+DR-60 to DR-62 come from a read of the paths that release 1.4's first run
+failed (run record 014).
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -692,3 +694,46 @@ margin was wrong, or a rare sequence misbehaves.
        The interface says that every egress signal is driven in every cycle
        as release 1.3 drives it.
      - ``make lockstep-release``, which compares every port in every cycle
+   * - DR-60
+     - minor
+     - The base kept 110.6 ps on the decision loop, but the ECO's loop
+       missed by 13.3 ps from lane 0's head record flag (``first[112]``):
+       the repairs had sized that register to an ``SDFHx1`` by its base
+       load, and it drove the ECO's new load of about 20 fF with a slow
+       edge after a 191 ps clock-to-output delay.
+     - The 16 head record flag registers (``first`` and ``second``, bits
+       112 and 113, of each lane's prefetch) become ``SDFHx4``
+       (``SPARE_FLAG_MASTER``) after global placement, and are held at that
+       size once the tree is built, so the repairs and the recovery keep it
+       (``flow/scripts/top_spares.tcl``, ``flow/scripts/cts_finish.tcl``).
+     - ``make loop-margin`` on both revisions in the second release 1.4
+       run: +111.0 ps on the base, +53.0 ps on the ECO revision (run
+       record 014)
+   * - DR-61
+     - minor
+     - The base closed the register block's read data with 69 to 77 ps of
+       setup, and ten hold buffers stayed on the paths from
+       ``request_word`` to ``read_data``, which the hold trim leaves on
+       paths with more than 20 ps. The ECO's read of CONTROL bit 8 costs
+       about 117 ps there (a larger load on ``request_word`` and the AND
+       gate, two spare gates and their wires), and it missed by 40.1 ps.
+     - The flow closes the register block's read data ``READ_DATA_RESERVE``
+       (150 ps) early, as a setup uncertainty on those registers' clock pins
+       in the flow's constraints only; sign-off and the hand-off
+       constraints do not hold it (``constraints/cib.sdc``).
+     - sign-off's ``slack`` on ``cib_eco`` (+3.8 ps) and ``make
+       flat-timing`` on the ECO revision (+3.5 ps) in the second release
+       1.4 run
+   * - DR-62
+     - minor
+     - Sign-off times the top with the lanes' views and counts the port
+       budgets from the mean arrival at the top's registers, but flat
+       timing counts the lanes' registers too, whose mean arrival is about
+       27 ps later. The ``tready`` paths into the egress FIFO's clock gate
+       enables, which sign-off read at +6.4 ps, missed flat by 32.4 ps.
+     - The layout flow tightens the ingress and ``tready`` budgets by the
+       move of the mean when the lanes' registers are weighed in, plus a
+       20 ps margin (``FLAT_INPUT_SHIFT``, ``flow/scripts/tree_constraints.tcl``);
+       sign-off and the hand-off constraints keep the locked budgets.
+     - ``make flat-timing`` on both revisions in the second release 1.4
+       run: +10.5 ps on the base, +3.5 ps on the ECO revision

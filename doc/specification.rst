@@ -867,6 +867,11 @@ the crossbar from 6.01 to 4.33 mW and the order queue from 1.66 to 0.45 mW
 the cones of the decision loop and of the discard and hold registers keep
 their SLVT cells for the loop margin and the discard reserve.
 
+Release 1.4's second run, of commit 7faf257, draws 132.95 mW by the
+sign-off command and 133.51 mW by the own report, with the same breakdown
+within 0.2 mW a line; the block leaks 7.36 mW, 0.131 mW of it in the top's
+8,321 SLVT cells.
+
 The idle block draws 73.25 mW with every port enabled and the same with
 every port disabled (85.31 mW in release 1.3). A disabled port closes no
 gate that an idle port does not already close, and the macros, the

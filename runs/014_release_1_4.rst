@@ -293,3 +293,158 @@ What was not run
 
 ``make ci`` passed in fresh clones of commit 973f646 (1,020 s) and of
 f4a111a (848 s), run as CI runs it (``signoff/ci.txt``).
+
+Base changes after the first run
+--------------------------------
+
+The first run's misses were read path by path (review cases DR-60 to DR-62),
+and three changes of the flow answer them. None changes the RTL.
+
+* ``READ_DATA_RESERVE`` (150 ps): the flow closes the register block's read
+  data that much early, as a setup uncertainty on those registers' clock
+  pins in the flow's constraints alone. The first base kept 69 to 77 ps on
+  ``request_word`` to ``read_data``, with ten hold buffers that the trim left
+  on paths of more than 20 ps, and the ECO's read of CONTROL bit 8 cost
+  117 ps there.
+* ``SPARE_FLAG_MASTER``: the 16 head record flag registers are ``SDFHx4``
+  after global placement and held at that size after the tree. The first
+  base's lane 0 flag was an ``SDFHx1``, with 191 ps from clock to output at
+  the ECO's load.
+* ``FLAT_INPUT_SHIFT``: the routed top closes the ingress and ``tready``
+  inputs against the mean arrival with the lanes' registers weighed in, plus
+  20 ps. The clock tree stage read a move of 7.1 ps and the route stage
+  4.6 ps, so the shifts were 27.1 and 24.6 ps.
+
+The second release run
+----------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean clone of
+commit 7faf257 under ``/work`` with an empty build folder, in 57 minutes at
+8 threads, and ended with exit 2. The lock check passed at each level.
+
+* ``cib_lane``: SIGNOFF PASS, 28 checks, +55.4 / +13.6 ps, 25.88 mW.
+* ``cib``: SIGNOFF FAIL on ``clocks`` alone. At SS, 38 of the 688 registers
+  on port paths are clocked 45.5 to 51.7 ps before the mean arrival
+  (442.3 ps), against 5% of the period (45.45 ps): bits 464 to 479, 512 to
+  519 and 552 to 565 of the packet output stage's ``head``. Every other
+  check passed: setup +16.2 ps, hold +12.6 ps, electrical with no pin over,
+  ``power_mw`` 132.95 against the 136.6 goal.
+* ``cib_eco``: SIGNOFF FAIL on ``clocks`` alone, on the same registers.
+  Setup +3.8 ps, hold +7.4 ps (R-14 asks for at least 5), frozen counts 0, 0,
+  0 and 0 with 219 nets rerouted, ``power_mw`` 132.97.
+* Own scripts on both revisions: flat timing, scan shift, the four-state
+  check and the layout targets passed; the loop margin is +111.0 ps on the
+  base and +53.0 ps on the ECO revision (-13.3 ps in the first run).
+* The four lockstep comparisons ran 16 runs each with no mismatching cycle.
+* ``make report-power`` failed on leakage alone: 7.363 mW against 7.24 mW.
+  ``make handoff``, ``make report-power-idle`` and the pictures were not
+  run on this build.
+
+Why ``cib`` fails ``clocks``
+----------------------------
+
+At the clock tree stage and after global routing every clock buffer and
+clock gate of the top is RVT. In the routed top, 45 clock buffers and 24
+clock gates are LVT or SLVT. The threshold swap on the routed top
+(``flow/scripts/vt_swap.tcl``) takes every cell of each path under 20 ps,
+the launch clock path included. On the branch that clocks those output stage
+banks, ``clkbuf_4_2_0_clk``, ``clkbuf_5_3__f_clk``, the leaf buffers and the
+banks' clock gates became SLVT, and the banks moved 46 to 52 ps ahead of the
+mean. The first release run had the same swap and 27.9 ps of port skew;
+which clock cells the swap takes follows from the late paths of each base,
+and the clock tree stage's own check of the tree does not see it.
+
+Two fixes were built on the release run's build, from the route stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Swap
+     - Routed top
+   * - keep every clock cell
+     - the flow's own timing missed by 48.5 ps after the repair and the
+       recovery, on the paths from the discard and hold registers into the
+       head records (``first[82]`` among them): the swaps had clocked those
+       registers early, at 369.5 ps against the 442.3 ps mean, and so had
+       paid for the 330 ps discard reserve
+   * - keep the clock cells of the registers on port paths
+       (``VT_SWAP_KEEP_CLOCK = ports``)
+     - the swap kept 384 clock cells over 829 registers; the flow's own
+       timing missed by 20.4 ps after the recovery. On the ECO revision
+       rebuilt on it, sign-off's ``clocks`` passed (the ECO keeps the base's
+       tree), and its ``slack`` failed: setup -262.6 ps at SS from
+       ``lite_phase`` to ``read_data[8]``, 6 ends. The ECO's loop read
+       +46.1 ps and the base's +115.4 ps. The base's own ``clocks`` run of
+       that trial read the release run's layout, since ``make final-eco``
+       does not renew ``build/cib/final/cib.def``, and is void.
+
+Neither trial is kept: the swap can keep clock cells
+(``VT_SWAP_KEEP_CLOCK`` in ``flow/cib/route.mk``), but the setting is left
+off, so the flow builds the layout of the second run. The ECO's
+-262.6 ps was not read further.
+
+Before and after, second run
+----------------------------
+
+Release 1.3 figures come from its clean run of commit 6951198; the first
+run's from commit 973f646 and the second's from commit 7faf257. Slacks are
+the sign-off command's unless an own script is named; power is the typical
+corner's, and a top's sign-off figure holds its four lanes.
+
+========================================  ===================  ===================  ===================
+Figure                                    1.3 (6951198)        1.4 first (973f646)  1.4 second (7faf257)
+========================================  ===================  ===================  ===================
+verdict: lane, base top, ECO top          PASS, PASS, PASS     PASS, FAIL, FAIL     PASS, FAIL, FAIL
+checks failed: base top                   none                 electrical           clocks
+checks failed: ECO top                    none                 slack, electrical    clocks
+power, sign-off: lane                     27.70 mW             25.88 mW             25.88 mW
+power, sign-off: base top with lanes      143.83 mW            133.05 mW            132.95 mW
+power, sign-off: ECO top with lanes       143.86 mW            133.08 mW            132.97 mW
+power, own report: block, base            145.15 mW            133.62 mW            133.51 mW
+idle, every port enabled / disabled       85.31 mW             73.25 mW             not run
+leakage, block (own report)               7.40 mW              7.375 mW             7.363 mW
+leakage, block's SLVT cells (own report)  0.170 mW             0.143 mW             0.131 mW, 8,321
+SLVT, LVT share: base top                 19.1%, 6.0%          15.3%, 5.9%          15.5%, 4.0%
+lane setup, hold                          +87.9, +10.5 ps      +55.4, +13.6 ps      +55.4, +13.6 ps
+base top setup, hold                      +47.0, +10.1 ps      +6.4, +12.1 ps       +16.2, +12.6 ps
+ECO top setup, hold                       +17.1, +2.4 ps       -40.1, +8.3 ps       +3.8, +7.4 ps
+port skew at SS, base top                 not recorded         27.9 ps              51.7 ps (45.45)
+loop slack at SS, base (own script)       +146.2 ps            +110.6 ps            +111.0 ps
+loop slack at SS, ECO (own script)        +59.4 ps             -13.3 ps             +53.0 ps
+flat timing, base: setup, hold            +24.1, +10.2 ps      -32.4, +12.2 ps      +10.5, +12.7 ps
+flat timing, ECO: setup, hold             +16.9, +2.2 ps       -61.3, +8.4 ps       +3.5, +7.5 ps
+ECO: added, removed, resized, moved       0, 0, 0, 0           0, 0, 0, 0           0, 0, 0, 0
+ECO: nets rerouted (sign-off)             373                  424                  219
+static IR drop: lane, base top            0.69%, 1.31%         0.72%, 1.22%         0.72%, 1.22%
+wire length: base top, ECO top            712,774, 714,628 um  715,470, 717,778 um  690,630, 692,880 um
+cells placed: lane, base top              11,356, 50,170       11,360, 52,914       11,360, 53,544
+die area                                  61,889.2 um2         61,889.2 um2         61,889.2 um2
+========================================  ===================  ===================  ===================
+
+The second run's flat timing holds are those of the FF corner; its SS holds
+are +27.2 ps (base) and +21.9 ps (ECO). Its global route overflow was not
+kept: the trials rebuilt the top in the same build folder before it was
+read. The block by group in the second run, own report, in mW: clock network
+11.19 (1.73 of it in the 1,916 clock gates), registers 13.54, combinational
+11.23, macros 43.95 by Liberty and 53.60 stated; by unit it matches the
+first run's table within 0.1 mW but for the crossbar (4.49 against
+4.33 mW). The figures leave out glitch power, since
+the simulation has no cell delays, and rest on the macros' typical-only
+models with the stated power per macro added.
+
+What was not run after the second run
+-------------------------------------
+
+* ``make handoff``, ``make report-power-idle`` and the pictures: the run
+  stopped at the leakage check, and the trials then rebuilt the top in the
+  same build folder. The hand-off, idle figures and pictures in this record
+  and in ``runs/`` are the first run's.
+* A sign-off run of a layout that passes ``clocks`` and keeps the ECO's
+  setup. The next attempt has to keep the output stage's clock cells
+  without giving up the speed that the swap found on the launch side of
+  the discard and hold registers, for instance by bounding the arrival
+  that a clock swap may move at registers on port paths.
+
+``make ci`` passed in a fresh clone of commit 7faf257 (540 s), run as CI
+runs it (``signoff/ci.txt``).

@@ -425,3 +425,39 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,667
      - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 19
+     - 7faf257
+     - ``cib_lane``
+     - sign-off, PASS
+     - +55.4
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 1,615
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 19
+     - 7faf257
+     - ``cib``
+     - sign-off, FAIL (clocks)
+     - +16.2
+     - 0
+     - +12.6
+     - not kept
+     - 0
+     - 7,704
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 19
+     - 7faf257
+     - ``cib_eco``
+     - sign-off, FAIL (clocks)
+     - +3.8
+     - 0
+     - +7.4
+     - --
+     - 0
+     - 7,704
+     - `Release 1.4 <014_release_1_4.rst>`_
