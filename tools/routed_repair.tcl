@@ -28,6 +28,10 @@ if {[info exists ::env(VT_SWAP_TCL)]} {
   source $::env(VT_SWAP_TCL)
   vt_swap $::env(VT_SWAP_MARGIN) $::env(VT_SWAP_ROUNDS) $::env(VT_SLVT_SHARE) $::env(VT_SWAP_PATHS) \
     $::env(VT_HOLD_GUARD) [expr {[info exists ::env(VT_SWAP_KEEP_CLOCK)] ? $::env(VT_SWAP_KEEP_CLOCK) : 0}]
+  # Undo the clock cell swaps that clock a register on a port path too early, where the level asks for it
+  if {[info exists ::env(VT_PORT_SKEW_BAR)]} {
+    vt_port_skew_guard $::env(VT_PORT_SKEW_BAR) $::env(VT_PORT_SKEW_ROUNDS)
+  }
 }
 
 # Repair setup, hold and limits on extracted wires, route the changes and extract
@@ -60,4 +64,10 @@ if {[info exists ::env(POWER_RECOVERY_TCL)]} {
   }
   power_recovery $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_HOLD_MARGIN) $kept_cones \
     $::env(REPORTS_DIR)/5_route_power_recovery.rpt
+}
+
+# Report the port registers' offsets from the mean arrival once more, after every change of this stage
+if {[info exists ::env(VT_PORT_SKEW_BAR)]} {
+  extract_for_timing $::env(RCX_RULES)
+  vt_port_skew_guard $::env(VT_PORT_SKEW_BAR) 0
 }

@@ -27,10 +27,17 @@ export VT_SWAP_PATHS = 5000
 export VT_HOLD_GUARD = -1000
 # The swap may take clock buffers and gates, on the launch side of a late path. In the second release 1.4
 # run that clocked 38 head registers of the egress output stage 46 to 52 ps before the mean arrival at SS,
-# past the 5% of the period (45.5 ps) that sign-off allows at registers on port paths. VT_SWAP_KEEP_CLOCK
-# = 1 keeps every clock cell, ports the clock cells of the registers on port paths. Neither is set: with
-# 1 the flow's timing missed the discard reserve by 48.5 ps, and with ports the ECO revision missed setup
-# by 262.6 ps at sign-off, although its port skew passed (run record 014).
+# past the 5% of the period (45.5 ps) that sign-off allows at registers on port paths. Keeping clock cells
+# out of the swap lost too much: VT_SWAP_KEEP_CLOCK = 1 (every clock cell) left the flow's timing 48.5 ps
+# short on the discard reserve, and ports (the clock cells of the registers on port paths) left the ECO
+# revision 262.6 ps short at sign-off, although its port skew passed (run record 014). Both stay unset.
+# Instead the swap keeps its clock cells, and a guard (vt_port_skew_guard) then moves back, one threshold
+# voltage a round, the swapped clock cell nearest the leaf of each register on a port path that arrives
+# more than VT_PORT_SKEW_BAR before its clock's mean, until none does. The bar is 36 ps: 45.5 ps less
+# 9.5 ps for the repair that follows and for sign-off's own extraction. The stage's log reports the
+# offsets again at its end (FLW 986).
+export VT_PORT_SKEW_BAR = 36
+export VT_PORT_SKEW_ROUNDS = 12
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl

@@ -56,10 +56,9 @@ proc vt_clock_cell {inst} {
   return 0
 }
 
-# The clock cells between the clock ports and the registers on port paths: registers that a data input
-# reaches, or that reach a data output, scan ports aside. Sign-off holds those registers within 5% of the
-# period of the mean arrival, so the cells that clock them keep the threshold voltage of the balanced tree.
-proc vt_port_clock_cells {block} {
+# The registers on port paths: registers that a data input reaches, or that reach a data output, scan
+# ports aside, as a dict of name and instance. Sign-off holds them within 5% of the period of the mean arrival.
+proc vt_port_registers {block} {
   set data_inputs {}
   foreach port [all_inputs -no_clocks] {
     if {![string match scan_* [get_full_name $port]]} {
@@ -80,32 +79,135 @@ proc vt_port_clock_cells {block} {
       dict set registers [get_full_name $inst] $odb_inst
     }
   }
+  return $registers
+}
+
+# The cells that drive a register's clock pin, from the leaf buffer or gate up to the clock port
+proc vt_clock_path {odb_inst} {
+  set path {}
+  set iterm [$odb_inst findITerm CLK]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend path $driver
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+  }
+  return $path
+}
+
+# The clock cells between the clock ports and the registers on port paths
+proc vt_port_clock_cells {block} {
+  set registers [vt_port_registers $block]
   set cells [dict create]
   dict for {name odb_inst} $registers {
-    set iterm [$odb_inst findITerm CLK]
-    for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        break
-      }
-      set driver NULL
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "NULL" || [dict exists $cells [$driver getName]]} {
+    foreach driver [vt_clock_path $odb_inst] {
+      if {[dict exists $cells [$driver getName]]} {
         break
       }
       dict set cells [$driver getName] 1
-      set iterm [$driver findITerm A]
-      if {$iterm eq "NULL"} {
-        set iterm [$driver findITerm CLK]
-      }
     }
   }
   utl::info FLW 985 "Clock cells kept for [dict size $registers] registers on port paths: [dict size $cells]."
   return $cells
+}
+
+# Offsets of the registers on port paths from their clock's mean arrival, in ps, as sign-off measures
+# them: the mean over every register of the clock (macros and clock gates aside), midway between early
+# and late, at each corner of the session. Returns {register {clock corner offset}} for the offset of
+# largest size, and a summary of the largest early and late offsets.
+proc vt_port_offsets {registers} {
+  set offsets [dict create]
+  set early 0.0
+  set late 0.0
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set clock_name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $clock_name] {
+      set mean [::clock_arrival::mean $pins]
+      dict for {pin latency} $pins {
+        set name [get_full_name [$pin instance]]
+        if {![dict exists $registers $name]} {
+          continue
+        }
+        set off [expr {$latency - $mean}]
+        set early [expr {min($early, $off)}]
+        set late [expr {max($late, $off)}]
+        if {![dict exists $offsets $name] || abs($off) > abs([lindex [dict get $offsets $name] 2])} {
+          dict set offsets $name [list $clock_name $corner $off]
+        }
+      }
+    }
+  }
+  return [list $offsets $early $late]
+}
+
+# Undo threshold swaps of clock cells that clock a register on a port path more than bar ps before its
+# clock's mean arrival. Each round takes every such register, walks its clock path from the leaf up and
+# moves the first cell that is faster than it was before vt_swap one threshold voltage back (SLVT to
+# LVT, LVT to RVT), until no register is that early. A swap that moves registers late is left: undoing
+# it would move them later still. With rounds 0 it only reports.
+proc vt_port_skew_guard {bar rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set registers [vt_port_registers $block]
+  set undone 0
+  for {set round 0} {1} {incr round} {
+    lassign [vt_port_offsets $registers] offsets early late
+    set over [dict filter $offsets script {name entry} {expr {abs([lindex $entry 2]) > $bar}}]
+    utl::info FLW 986 [format "Port skew round %d: %d registers on port paths, largest offsets %.1f and +%.1f ps from the mean, %d beyond %s ps." \
+      $round [dict size $registers] $early $late [dict size $over] $bar]
+    if {$round >= $rounds || [dict size $over] == 0} {
+      break
+    }
+    set moved [dict create]
+    dict for {name entry} $over {
+      if {[lindex $entry 2] > 0} {
+        continue
+      }
+      foreach driver [vt_clock_path [dict get $registers $name]] {
+        set driver_name [$driver getName]
+        if {[dict exists $moved $driver_name]} {
+          break
+        }
+        if {![dict exists $::vt_swap_from $driver_name]} {
+          continue
+        }
+        lassign [vt_flavor [[$driver getMaster] getName]] stem now
+        set was [lindex [vt_flavor [dict get $::vt_swap_from $driver_name]] 1]
+        set order {SL 0 L 1 R 2}
+        if {[dict get $order $now] >= [dict get $order $was]} {
+          continue
+        }
+        set to [dict get {SL L L R} $now]
+        $driver swapMaster [$db findMaster "$stem$to"]
+        dict set moved $driver_name 1
+        incr undone
+        break
+      }
+    }
+    if {[dict size $moved] == 0} {
+      utl::warn FLW 987 "Port skew: no swapped clock cell is left to undo on the early registers' clock paths."
+      break
+    }
+  }
+  utl::info FLW 988 "Port skew guard: $undone clock cell swaps undone."
+  return $undone
 }
 
 # keep_clock: 0 swaps every cell, 1 keeps every clock cell, ports keeps the clock cells of the registers
@@ -119,6 +221,9 @@ proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
   set guarded 0
   set worst_before [sta::worst_slack_cmd max]
   set port_clock [dict create]
+  if {![info exists ::vt_swap_from]} {
+    set ::vt_swap_from [dict create]
+  }
   if {$keep_clock eq "ports"} {
     set port_clock [vt_port_clock_cells $block]
   }
@@ -167,6 +272,9 @@ proc vt_swap {margin rounds slvt_share most hold_guard {keep_clock 0}} {
         if {[vt_hold_slack $sta_inst] < $hold_guard} {
           incr guarded
           continue
+        }
+        if {![dict exists $::vt_swap_from $name]} {
+          dict set ::vt_swap_from $name [[$inst getMaster] getName]
         }
         $inst swapMaster $twin
         dict incr swapped $from
