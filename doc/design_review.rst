@@ -20,7 +20,8 @@ register clock gates of release 1.4, made from the requirements and the
 specification's sections "Lane partition", "Arrival-order queue", "Crossbar
 and egress", "Clocking", "Register clock gates" and "Modes and scan" alone.
 DR-60 to DR-62 come from a read of the paths that release 1.4's first run
-failed (run record 014).
+failed, and DR-63 from the read of its second run's clock arrivals (run
+record 014).
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -737,3 +738,23 @@ margin was wrong, or a rare sequence misbehaves.
        sign-off and the hand-off constraints keep the locked budgets.
      - ``make flat-timing`` on both revisions in the second release 1.4
        run: +10.5 ps on the base, +3.5 ps on the ECO revision
+   * - DR-63
+     - minor
+     - The threshold swap on the routed top takes every cell of a late path,
+       its launch clock buffers and gates too. In the second release 1.4
+       run it moved the clock cells above the egress output stage's
+       ``head`` banks to LVT and SLVT, and 38 of those registers, which
+       drive the output ports, were clocked 51.7 ps before the mean arrival
+       at SS, past the 45.45 ps (5% of the period) that the integrator's
+       port budgets allow. Keeping clock cells out of the swap altogether
+       gave up the early clock of the discard and hold registers that pays
+       for the 330 ps discard reserve.
+     - After the swap, ``vt_port_skew_guard`` (``flow/scripts/vt_swap.tcl``)
+       measures every register on a port path against its clock's mean
+       arrival as sign-off does, and moves back one threshold voltage, a
+       round at a time, the swapped clock cell nearest the leaf of each
+       register that is more than 36 ps early (``VT_PORT_SKEW_BAR``,
+       ``flow/cib/route.mk``). The stage's log reports the offsets again
+       once the repair and the recovery are done.
+     - sign-off's ``clocks`` on ``cib`` and ``cib_eco`` in the third
+       release 1.4 run (commit a749843)

@@ -743,6 +743,25 @@ under the aim or a round swaps nothing. ``VT_SLVT_SHARE`` (0.20) keeps SLVT
 to a fifth of the standard cells, inside the 25% that the level may have.
 The settings are in ``flow/cib/route.mk``.
 
+A swap on the launch clock path of a late end moves the clock buffers and
+gates above that register, and so every register below them. The integrator
+counts the port budgets from the mean clock arrival, and sign-off holds the
+registers on port paths within 5% of the period (45.45 ps) of it. In release
+1.4's second run the swap clocked 38 registers of the egress output stage
+51.7 ps early. The top therefore checks the swap's clock cells at once
+(``vt_port_skew_guard``): each register on a port path more than
+``VT_PORT_SKEW_BAR`` (36 ps, leaving 9.5 ps for the repair that follows and
+for sign-off's extraction) from its clock's mean, measured at each corner of
+the session as sign-off measures it, has the swapped clock cell nearest its
+leaf moved back one threshold voltage, round after round, until none is that
+early. A clock gate's threshold voltage also sets the setup time of its own
+enable, so a gate is moved back only where its enable keeps its setup slack
+above 0 ps (``VT_PORT_SKEW_GATE_SLACK``) or loses none; otherwise the buffer
+above it is taken. On the layout of release 1.4's third run the guard moved
+16 clock cells back, kept 32 gates for their enables, and the flow read the
+worst offset from -51.1 to -34.6 ps; the clock swaps that serve the discard
+and hold registers, which sit on no port path, stay.
+
 A cell with a pin under ``VT_HOLD_GUARD`` of hold slack keeps its threshold
 voltage, because a faster cell there would only send hold repair to pad the
 path again. The base's guard is -1000 ps, which lets every cell be swapped.

@@ -30,7 +30,7 @@ if {[info exists ::env(VT_SWAP_TCL)]} {
     $::env(VT_HOLD_GUARD) [expr {[info exists ::env(VT_SWAP_KEEP_CLOCK)] ? $::env(VT_SWAP_KEEP_CLOCK) : 0}]
   # Undo the clock cell swaps that clock a register on a port path too early, where the level asks for it
   if {[info exists ::env(VT_PORT_SKEW_BAR)]} {
-    vt_port_skew_guard $::env(VT_PORT_SKEW_BAR) $::env(VT_PORT_SKEW_ROUNDS)
+    vt_port_skew_guard $::env(VT_PORT_SKEW_BAR) $::env(VT_PORT_SKEW_ROUNDS) $::env(VT_PORT_SKEW_GATE_SLACK)
   }
 }
 

@@ -32,12 +32,18 @@ export VT_HOLD_GUARD = -1000
 # short on the discard reserve, and ports (the clock cells of the registers on port paths) left the ECO
 # revision 262.6 ps short at sign-off, although its port skew passed (run record 014). Both stay unset.
 # Instead the swap keeps its clock cells, and a guard (vt_port_skew_guard) then moves back, one threshold
-# voltage a round, the swapped clock cell nearest the leaf of each register on a port path that arrives
-# more than VT_PORT_SKEW_BAR before its clock's mean, until none does. The bar is 36 ps: 45.5 ps less
+# voltage a round, the swapped clock buffer nearest the leaf of each register on a port path that arrives
+# more than VT_PORT_SKEW_BAR before its clock's mean, until none does. A clock gate is moved back only
+# where its own enable keeps VT_PORT_SKEW_GATE_SLACK ps of setup or loses none, since its threshold
+# voltage sets that setup time too; otherwise the cell above it is taken. With no such rule the guard
+# left clockgate$_302's enable 1.1 ps short in flat timing; with 10 ps it kept 47 gates, moved buffers
+# higher in the tree instead, and the ECO revision missed setup by 1.4 ps at sign-off. With 0 ps it kept
+# 32 gates, and both revisions passed clocks, slack, electrical, flat timing and the loop margin. The bar is 36 ps: 45.5 ps less
 # 9.5 ps for the repair that follows and for sign-off's own extraction. The stage's log reports the
 # offsets again at its end (FLW 986).
 export VT_PORT_SKEW_BAR = 36
 export VT_PORT_SKEW_ROUNDS = 12
+export VT_PORT_SKEW_GATE_SLACK = 0
 
 # Buffer the scan inputs that enter a lane directly, once the top is routed
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/scan_port_buffers.tcl

@@ -157,21 +157,45 @@ proc vt_port_offsets {registers} {
   return [list $offsets $early $late]
 }
 
+# The setup slack at a clock gate's enable, in ps
+proc vt_gate_enable_slack {inst} {
+  set pin [get_pins -quiet "[$inst getName]/ENA"]
+  if {$pin eq ""} {
+    return 1e9
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || ![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
 # Undo threshold swaps of clock cells that clock a register on a port path more than bar ps before its
 # clock's mean arrival. Each round takes every such register, walks its clock path from the leaf up and
 # moves the first cell that is faster than it was before vt_swap one threshold voltage back (SLVT to
 # LVT, LVT to RVT), until no register is that early. A swap that moves registers late is left: undoing
 # it would move them later still. With rounds 0 it only reports.
-proc vt_port_skew_guard {bar rounds} {
+#
+# A clock gate's threshold voltage also sets the setup time of its own enable. A gate is moved back only
+# where its enable keeps gate_slack ps of setup, or loses none; otherwise the walk goes on to the cell
+# above it (flow/cib/route.mk records the settings tried). On commit a749843 the guard moved clockgate$_302 back to RVT, whose 65.5 ps of setup at SS
+# left its enable from m_axis_pkt_tready 1.1 ps short in flat timing. Two other choices were tried and
+# left: moving buffers only took the buffers above the discard and hold registers and left the discard
+# reserve 20.6 ps short in the flow's timing; choosing, at each register, the cell whose move cost the
+# least worst slack moved cells above the register block, and the ECO's read of CONTROL bit 8 then
+# missed hold at FF by 20.5 ps and, once padded, setup by 253.5 ps.
+proc vt_port_skew_guard {bar rounds {gate_slack 10}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set registers [vt_port_registers $block]
   set undone 0
+  set gates_left 0
+  set order {SL 0 L 1 R 2}
   for {set round 0} {1} {incr round} {
     lassign [vt_port_offsets $registers] offsets early late
     set over [dict filter $offsets script {name entry} {expr {abs([lindex $entry 2]) > $bar}}]
-    utl::info FLW 986 [format "Port skew round %d: %d registers on port paths, largest offsets %.1f and +%.1f ps from the mean, %d beyond %s ps." \
-      $round [dict size $registers] $early $late [dict size $over] $bar]
+    utl::info FLW 986 [format "Port skew round %d: %d registers on port paths, largest offsets %.1f and +%.1f ps from the mean, %d beyond %s ps; worst setup slack %.1f ps." \
+      $round [dict size $registers] $early $late [dict size $over] $bar [expr {[sta::worst_slack_cmd max] / 1e-12}]]
     if {$round >= $rounds || [dict size $over] == 0} {
       break
     }
@@ -188,14 +212,25 @@ proc vt_port_skew_guard {bar rounds} {
         if {![dict exists $::vt_swap_from $driver_name]} {
           continue
         }
-        lassign [vt_flavor [[$driver getMaster] getName]] stem now
+        set from [$driver getMaster]
+        lassign [vt_flavor [$from getName]] stem now
         set was [lindex [vt_flavor [dict get $::vt_swap_from $driver_name]] 1]
-        set order {SL 0 L 1 R 2}
         if {[dict get $order $now] >= [dict get $order $was]} {
           continue
         }
-        set to [dict get {SL L L R} $now]
-        $driver swapMaster [$db findMaster "$stem$to"]
+        set gate [string match ICG* [$from getName]]
+        if {$gate} {
+          set before [vt_gate_enable_slack $driver]
+        }
+        $driver swapMaster [$db findMaster "$stem[dict get {SL L L R} $now]"]
+        if {$gate} {
+          set after [vt_gate_enable_slack $driver]
+          if {$after < $gate_slack && $after < $before - 0.5} {
+            $driver swapMaster $from
+            incr gates_left
+            continue
+          }
+        }
         dict set moved $driver_name 1
         incr undone
         break
@@ -206,7 +241,8 @@ proc vt_port_skew_guard {bar rounds} {
       break
     }
   }
-  utl::info FLW 988 "Port skew guard: $undone clock cell swaps undone."
+  utl::info FLW 988 [format "Port skew guard: %d clock cell swaps undone, %d clock gate moves left for their enables; worst setup slack %.1f ps." \
+    $undone $gates_left [expr {[sta::worst_slack_cmd max] / 1e-12}]]
   return $undone
 }
 
