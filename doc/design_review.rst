@@ -754,7 +754,13 @@ margin was wrong, or a rare sequence misbehaves.
        arrival as sign-off does, and moves back one threshold voltage, a
        round at a time, the swapped clock cell nearest the leaf of each
        register that is more than 36 ps early (``VT_PORT_SKEW_BAR``,
-       ``flow/cib/route.mk``). The stage's log reports the offsets again
+       ``flow/cib/route.mk``). A clock gate is moved back only where its
+       own enable keeps its setup slack above 0 ps or loses none, since
+       its threshold voltage sets that setup time too; otherwise the
+       buffer above it is taken. The stage's log reports the offsets again
        once the repair and the recovery are done.
-     - sign-off's ``clocks`` on ``cib`` and ``cib_eco`` in the third
-       release 1.4 run (commit a749843)
+     - sign-off's ``clocks`` on ``cib`` and ``cib_eco`` in the fourth
+       release 1.4 run (commit e569846): port skew 34.3 ps at SS; with
+       its ``slack`` (+16.2 / +4.5 ps), ``make flat-timing`` (+10.6 /
+       +3.6 ps) and ``make loop-margin`` (+114.0 / +55.6 ps) on both
+       revisions

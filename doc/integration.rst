@@ -189,6 +189,24 @@ slow and fast corners derates them by 10%. The power and IR drop figures of
 the block are therefore estimates. The activity comes from the testbench's
 sustained workload.
 
+Budget the block from release 1.4's figures at the typical corner (TT,
+0.7 V, 25 C; run record 014, fourth run, commit e569846):
+
+==========================================  ==============  ==============
+Case                                        Base revision   ECO revision
+==========================================  ==============  ==============
+sustained workload, sign-off command        132.95 mW       132.98 mW
+sustained workload, own power report        133.51 mW       133.54 mW
+clocks running, every port enabled, idle    73.10 mW        73.11 mW
+clocks running, every port disabled         73.10 mW        73.11 mW
+leakage                                     7.36 mW         7.36 mW
+==========================================  ==============  ==============
+
+Each power figure holds the macros' stated 53.6 mW on top of their
+Liberty; the leakage row is the cells' and the macros' Liberty leakage. A
+disabled port draws no less than an idle one: the macros, the free-running
+registers and the clock tree draw the rest.
+
 
 Hand-off views
 ==============

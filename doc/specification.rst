@@ -757,7 +757,7 @@ leaf moved back one threshold voltage, round after round, until none is that
 early. A clock gate's threshold voltage also sets the setup time of its own
 enable, so a gate is moved back only where its enable keeps its setup slack
 above 0 ps (``VT_PORT_SKEW_GATE_SLACK``) or loses none; otherwise the buffer
-above it is taken. On the layout of release 1.4's third run the guard moved
+above it is taken. On the layout of release 1.4's fourth run the guard moved
 16 clock cells back, kept 32 gates for their enables, and the flow read the
 worst offset from -51.1 to -34.6 ps; the clock swaps that serve the discard
 and hold registers, which sit on no port path, stay.
@@ -891,8 +891,16 @@ sign-off command and 133.51 mW by the own report, with the same breakdown
 within 0.2 mW a line; the block leaks 7.36 mW, 0.131 mW of it in the top's
 8,321 SLVT cells.
 
-The idle block draws 73.25 mW with every port enabled and the same with
-every port disabled (85.31 mW in release 1.3). A disabled port closes no
+Release 1.4's fourth run, of commit e569846, the signed-off layout, draws
+132.95 mW (base) and 132.98 mW (ECO revision) by the sign-off command and
+133.51 mW by the own report. Its block by group, in mW: clock network
+11.18 (1.73 of it in the clock gates), registers 13.55, combinational
+11.23, macros 43.95 by Liberty and 53.60 stated. The block leaks 7.364 mW,
+0.133 mW of it in the top's 8,377 SLVT cells, over the 7.24 mW bound.
+
+The idle block draws 73.10 mW with every port enabled and the same with
+every port disabled in the fourth run (73.25 mW in the first run, 85.31 mW
+in release 1.3). A disabled port closes no
 gate that an idle port does not already close, and the macros, the
 free-running registers and the clock tree draw the rest.
 

@@ -448,3 +448,170 @@ What was not run after the second run
 
 ``make ci`` passed in a fresh clone of commit 7faf257 (540 s), run as CI
 runs it (``signoff/ci.txt``).
+
+The port skew guard
+-------------------
+
+The swap keeps its clock cells, and a guard then moves back those that
+clock a register on a port path too early (``vt_port_skew_guard`` in
+``flow/scripts/vt_swap.tcl``, review case DR-63). It measures every register
+on a port path against its clock's mean arrival at each corner of the
+session, as sign-off does, and for each register more than 36 ps early
+(``VT_PORT_SKEW_BAR``, 45.45 ps less 9.5 ps for the repair that follows and
+for sign-off's extraction) moves the swapped clock cell nearest its leaf back
+one threshold voltage, a round at a time. On this layout the flow's view
+read the earliest register at -51.1 ps before the guard, against sign-off's
+-51.7 ps in the second run. Each setting was built from the route stage and
+gated with ``signoff run --only clocks,slack,electrical`` on both tops,
+``make flat-timing`` and ``make loop-margin`` on both revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Guard
+     - Result
+   * - nearest cell, clock gates included (commit a749843)
+     - 21 cells moved back, flow's worst offset -35.6 ps. Sign-off passed
+       ``clocks`` (port skew 36.2 ps), ``slack`` and ``electrical`` on both
+       tops (+16.2 / +9.8 ps setup). Flat timing missed by 1.1 ps (base) and
+       1.2 ps (ECO) at ``clockgate$_302/ENA`` from ``m_axis_pkt_tready``: the
+       guard had moved that gate back to RVT, whose setup at SS is 65.5 ps.
+       This is the third release run below.
+   * - nearest buffer, clock gates left
+     - 6 cells moved back, worst offset -32.6 ps; the buffers taken sat above
+       the discard and hold registers, and the flow's timing missed the
+       discard reserve by 20.6 ps after the repair. Not gated further.
+   * - at each register, the cell whose move costs the least worst slack
+     - 18 cells moved back, worst offset -33.2 ps, flow +0.6 ps after the
+       repair and flat timing +9.4 ps on the base. The cells taken sat above
+       the register block: the ECO's read of CONTROL bit 8 missed hold at FF
+       by 20.5 ps, its delay cells went in front of ``read_data[8]``, and
+       setup from ``phase_seen`` missed by 253.5 ps in flat timing and
+       247.4 ps at sign-off. An ECO hold repair that padded the short
+       branches instead (with spare delay cells 95 to 120 um away) left it
+       67.9 ps short; neither is kept.
+   * - nearest cell, a gate only where its enable keeps 10 ps of setup
+     - 13 cells moved back, 47 gates kept; base flat +10.6 ps, loop
+       +111.8 ps, but the ECO revision missed setup at sign-off by 1.4 ps
+       (``first[113]`` to ``record_data[65]``) and in flat timing by 4.2 ps.
+   * - nearest cell, a gate only where its enable keeps 0 ps of setup or
+       loses none (commit e569846)
+     - 16 cells moved back, 32 gates kept, worst offset -34.6 ps, flow
+       +0.1 ps after the recovery. Sign-off passed ``clocks`` (port skew
+       34.3 ps on both tops), ``slack`` (+16.2 / +4.5 ps) and
+       ``electrical``; flat timing +10.6 / +3.6 ps; loop +114.0 / +55.6 ps.
+       This is the fourth release run below.
+
+The third release run
+---------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean clone of
+commit a749843 under ``/work`` with an empty build folder, in 59 minutes,
+and ended with exit 2. The sign-off command gave SIGNOFF PASS for
+``cib_lane``, ``cib`` and ``cib_eco``: port skew 36.2 and 36.3 ps, setup
++16.2 and +9.8 ps, hold +12.6 and +7.4 ps, ``power_mw`` 132.94 and 132.97,
+the ECO's frozen counts 0, 0, 0 and 0. The own flat timing failed on both
+revisions at SS (-1.1 and -1.2 ps, above), the power report on leakage
+(7.363 mW); the loop margin read +111.1 ps (base) and +54.4 ps (ECO), and
+the four lockstep comparisons found no mismatching cycle in 64 runs. Its
+excerpts were not kept in ``runs/signoff/``; its figures here come from
+its log and ``runs/signoff.csv`` in that clone.
+
+The fourth release run
+----------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran from a clean clone of
+commit e569846 under ``/work`` with an empty build folder, in 60 minutes at
+8 threads, and ended with exit 2 on the leakage check alone. The lock check
+passed at each level.
+
+* ``cib_lane``: SIGNOFF PASS, 28 checks, +55.4 / +13.6 ps, 25.88 mW.
+* ``cib``: SIGNOFF PASS, 29 checks. Setup +16.2 ps, hold +12.6 ps, port
+  skew 34.3 ps at SS against 45.45 ps, clock skew 96.2 ps, clock slew at
+  TT 25.3 ps, ``power_mw`` 132.95 against the 136.6 goal.
+* ``cib_eco``: SIGNOFF PASS, 30 checks. Setup +4.5 ps, hold +7.4 ps (R-14
+  asks for at least 5), port skew 34.3 ps, frozen counts 0, 0, 0 and 0
+  with 212 nets rerouted, ``power_mw`` 132.98.
+* Own scripts on both revisions passed: flat timing +10.6 ps (base) and
+  +3.6 ps (ECO) at SS, hold +12.7 and +7.5 ps at FF; scan shift; the
+  four-state check; the layout targets (SLVT 15.7% and LVT 4.2% of the
+  top's 53,468 cells). The loop margin is +114.0 ps on the base and
+  +55.6 ps on the ECO revision.
+* The four lockstep comparisons ran 16 runs each with no mismatching
+  cycle (``runs/signoff/lockstep.txt``).
+* ``make report-power`` failed on leakage alone: the block leaks 7.364 mW
+  against 7.24 mW, 0.133 mW of it in the top's 8,377 SLVT cells. The
+  block draws 133.51 mW by the own report beside 132.95 mW by the sign-off
+  command.
+
+``make handoff``, ``make report-power-idle`` and ``make runs-pictures
+runs-pictures-eco`` then ran in the same checkout, each with exit 0. The
+hand-off SDC and the project's constraints gave the same worst slacks
+within 0.0001 ps at every level, mode and corner (base top +10.6 ps of
+setup at SS and +12.7 ps of hold at FF; ECO +3.6 and +7.5 ps). The idle
+block draws 73.10 mW with every port enabled and the same with every port
+disabled. The pictures in ``runs/`` (``cib_final.png``,
+``cib_eco_final.png``, ``spares_base.png``, ``spares_eco.png``,
+``spares_decision_eco.png``) are this run's; ``cib_lane_final.png`` came
+out the same as the first run's, since the lane's layout did not change.
+The excerpts in ``runs/signoff/`` and ``runs/signoff.csv`` are this run's.
+
+Before and after, fourth run
+----------------------------
+
+Release 1.3 figures come from its clean run of commit 6951198, the second
+run's from commit 7faf257 and the fourth's from commit e569846. Slacks are
+the sign-off command's unless an own script is named; power is the typical
+corner's, and a top's sign-off figure holds its four lanes.
+
+========================================  ===================  ====================  ====================
+Figure                                    1.3 (6951198)        1.4 second (7faf257)  1.4 fourth (e569846)
+========================================  ===================  ====================  ====================
+verdict: lane, base top, ECO top          PASS, PASS, PASS     PASS, FAIL, FAIL      PASS, PASS, PASS
+power, sign-off: lane                     27.70 mW             25.88 mW              25.88 mW
+power, sign-off: base top with lanes      143.83 mW            132.95 mW             132.95 mW
+power, sign-off: ECO top with lanes       143.86 mW            132.97 mW             132.98 mW
+power, own report: block, base            145.15 mW            133.51 mW             133.51 mW
+idle, every port enabled / disabled       85.31 mW             not run               73.10 mW
+leakage, block (own report)               7.40 mW              7.363 mW              7.364 mW
+leakage, block's SLVT cells (own report)  0.170 mW             0.131 mW, 8,321       0.133 mW, 8,377
+SLVT, LVT share: base top                 19.1%, 6.0%          15.5%, 4.0%           15.7%, 4.2%
+lane setup, hold                          +87.9, +10.5 ps      +55.4, +13.6 ps       +55.4, +13.6 ps
+base top setup, hold                      +47.0, +10.1 ps      +16.2, +12.6 ps       +16.2, +12.6 ps
+ECO top setup, hold                       +17.1, +2.4 ps       +3.8, +7.4 ps         +4.5, +7.4 ps
+port skew at SS, base top                 not recorded         51.7 ps (45.45)       34.3 ps (45.45)
+loop slack at SS, base (own script)       +146.2 ps            +111.0 ps             +114.0 ps
+loop slack at SS, ECO (own script)        +59.4 ps             +53.0 ps              +55.6 ps
+flat timing, base: setup, hold            +24.1, +10.2 ps      +10.5, +12.7 ps       +10.6, +12.7 ps
+flat timing, ECO: setup, hold             +16.9, +2.2 ps       +3.5, +7.5 ps         +3.6, +7.5 ps
+ECO: added, removed, resized, moved       0, 0, 0, 0           0, 0, 0, 0            0, 0, 0, 0
+ECO: nets rerouted (sign-off)             373                  219                   212
+static IR drop: lane, base top            0.69%, 1.31%         0.72%, 1.22%          0.72%, 1.22%
+wire length: base top, ECO top            712,774, 714,628 um  690,630, 692,880 um   690,707, 692,968 um
+cells placed: lane, base top              11,356, 50,170       11,360, 53,544        11,360, 53,468
+die area                                  61,889.2 um2         61,889.2 um2          61,889.2 um2
+========================================  ===================  ====================  ====================
+
+The flat timing holds are those of the FF corner. Of the block's
+133.51 mW (own report, fourth run), the clock network takes 11.18 mW
+(1.73 of it in the 1,916 clock gates), registers 13.55, combinational
+logic 11.23, and the macros 43.95 by Liberty and 53.60 stated. The guard
+changed only clock
+cells' threshold voltages, and their leakage is 2 uW in all. The figures
+leave out glitch power, since the simulation has no cell delays, and rest
+on the macros' typical-only models with the stated power per macro added.
+
+What is open after the fourth run
+---------------------------------
+
+* The block's leakage, 7.364 mW against 7.24 mW (``signoff/pending``):
+  three recoveries were tried (see "The leakage bound"), and the best
+  release figure is the second run's 7.363 mW. The macros' typical-only
+  Liberty gives 7.218 mW of it, and the top's SLVT cells hold the loop
+  margin and the discard reserve that the metal-only ECO needs.
+* The guard's bar (36 ps) leaves 11.2 ps to sign-off's 45.45 ps on this
+  layout; the flow's view read the earliest register at -34.6 ps and
+  sign-off at -34.3 ps. The ECO revision keeps +4.5 ps of setup at
+  sign-off and +3.6 ps flat, less than release 1.3's +17.1 ps.
+

@@ -461,3 +461,63 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,704
      - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 20
+     - a749843
+     - ``cib``
+     - sign-off, PASS; flat timing -1.1
+     - +16.2
+     - 0
+     - +12.6
+     - 29
+     - 0
+     - 7,710
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 20
+     - a749843
+     - ``cib_eco``
+     - sign-off, PASS; flat timing -1.2
+     - +9.8
+     - 0
+     - +7.4
+     - --
+     - 0
+     - 7,710
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 21
+     - e569846
+     - ``cib_lane``
+     - sign-off, PASS
+     - +55.4
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 1,615
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 21
+     - e569846
+     - ``cib``
+     - sign-off, PASS
+     - +16.2
+     - 0
+     - +12.6
+     - 29
+     - 0
+     - 7,701
+     - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 21
+     - e569846
+     - ``cib_eco``
+     - sign-off, PASS
+     - +4.5
+     - 0
+     - +7.4
+     - --
+     - 0
+     - 7,701
+     - `Release 1.4 <014_release_1_4.rst>`_
