@@ -21,7 +21,10 @@ specification's sections "Lane partition", "Arrival-order queue", "Crossbar
 and egress", "Clocking", "Register clock gates" and "Modes and scan" alone.
 DR-60 to DR-62 come from a read of the paths that release 1.4's first run
 failed, and DR-63 from the read of its second run's clock arrivals (run
-record 014).
+record 014). DR-64 to DR-72 come from a review of the port skew guard, the
+change of the routed top's clock cells in release 1.4, made from the
+requirements and the specification's sections "Clocking", "Power grid" and
+"Power" alone.
 
 A case is serious when the block would lose, misdeliver or stop traffic, or
 a sign-off figure could not be trusted. It is minor when an estimate or a
@@ -764,3 +767,103 @@ margin was wrong, or a rare sequence misbehaves.
        its ``slack`` (+16.2 / +4.5 ps), ``make flat-timing`` (+10.6 /
        +3.6 ps) and ``make loop-margin`` (+114.0 / +55.6 ps) on both
        revisions
+
+   * - DR-64
+     - serious
+     - Every register below a swapped clock cell is clocked early, not only
+       those on port paths, and the paths it launches to registers outside
+       that subtree lose the same amount of hold. Scan shift hops, timed
+       only in the shift mode, are the most exposed.
+     - The routed repair after the guard times hold at SS and FF with the
+       scan enable free, so shift paths get hold buffers too
+       (``flow/scripts/tree_constraints.tcl``); the specification now says
+       so. No change of the flow.
+     - sign-off's ``slack`` on ``cib`` and ``cib_eco`` in the fourth
+       release 1.4 run, func and shift at SS, TT and FF: hold +12.6 and
+       +7.4 ps; ``make flat-timing`` shift mode at FF, +12.7 and +7.5 ps
+   * - DR-65
+     - serious
+     - The swap may take clock cells whose delay is designed: the lane clock
+       pins' delay buffers and the ``lite_clk`` delay buffers that make
+       ``LITE_CLOCK_LAG``. A faster ``lite_clk`` root shortens the lag, and
+       hold repair then pads the register block's request paths, which have
+       one ``clk`` period. In the signed-off top the six ``lite_clk`` delay
+       buffers, placed as RVT, are LVT; the lane pins' buffers stayed RVT.
+     - Open. The swap should leave the designed delay cells alone
+       (``lane_clock_delay*``, ``lite_clock_delay*``); release 1.4 does
+       not, and the README lists it.
+     - sign-off's ``slack`` in the fourth run (the ``lite_clk`` to ``clk``
+       reads pass setup and hold in both revisions) and ``make
+       flat-timing``, lane edges +31.1 ps setup at SS and +26.8 ps hold at
+       FF
+   * - DR-66
+     - serious
+     - The specification's clock figures (mean arrival 521 ps, port register
+       skew 27.9 ps) came from an earlier layout, before the swap took clock
+       cells and before the guard, so an integrator would budget from
+       another layout's numbers.
+     - The "Clocking" table gives the signed-off layout's sign-off figures
+       (``clk`` mean 442.8 ps, ``lite_clk`` 427.8 ps, clock skew 96.2 ps,
+       port register skew 34.3 ps, both revisions within 0.1 ps). The
+       hand-off SDC counts the port budgets from the routed layout's own
+       mean, so it follows the layout.
+     - the sign-off reports of the fourth run (``clock_arrival_*`` and
+       ``port_skew_ns``); ``make handoff`` SDC check of that run
+   * - DR-67
+     - minor
+     - The guard's loop was not stated as closed: which registers form the
+       mean, at which corners, whether late registers are checked, and what
+       stops it when no swapped cell is left.
+     - The specification states the mean (every register of the clock,
+       macros and clock gates aside, at SS and FF), the round limit
+       (``VT_PORT_SKEW_ROUNDS``, 12), the warning when an early register has
+       no swapped cell left (FLW 987), and that late registers are reported.
+     - the route stage's log of the fourth run (FLW 986: -34.6 and +16.8 ps
+       after the stage); sign-off's ``clocks``
+   * - DR-68
+     - minor
+     - Each cell moved back gives up setup that the swap bought, on ends
+       under the 20 ps aim, and a register may stay up to 36 ps early, which
+       the ``tready`` capture paths pay for.
+     - The guard runs once, after the last swap round and before the routed
+       repair, which recovers setup; the swap does not run again. The
+       specification states the order.
+     - ``make flat-timing`` in the fourth run (+10.6 and +3.6 ps at SS,
+       ``tready`` paths included) and sign-off's ``slack``
+   * - DR-69
+     - minor
+     - Where a gate cannot go back, "the buffer above it" could be a buffer
+       that the swap never moved, and the move is not checked for slew,
+       load or the gate's enable hold; the enable may be left at 0 ps.
+     - The walk takes only cells that the swap moved, never past their
+       threshold voltage before the swap (the specification now says "the
+       next swapped cell"). A flavor change keeps the footprint and pins;
+       the routed repair that follows works every enable toward 10 ps.
+     - sign-off's ``electrical`` (13 of 13) and ``slack`` (the gating
+       checks, setup and hold) on both tops in the fourth run
+   * - DR-70
+     - minor
+     - It was not stated whether the ECO revision swaps clock cells or runs
+       the guard, and its port register figure was not given.
+     - The metal-only ECO swaps no cell and keeps the base's tree; its new
+       register is a spare flip-flop already on the tree. Its port register
+       skew, 34.3 ps, is in the README and run record 014.
+     - sign-off's ``frozen`` (0 added, removed, resized, moved) and
+       ``clocks`` on ``cib_eco`` in the fourth run
+   * - DR-71
+     - minor
+     - Clock cells that the swap made faster stay so after the recovery, and
+       their threshold voltage mix and leakage were not given.
+     - No change: the own power report gives the clock network's leakage,
+       2 uW of the block's 7.364 mW, so the swapped clock cells cannot
+       account for the leakage miss.
+     - ``make report-power`` in the fourth run, group table
+   * - DR-72
+     - minor
+     - The guard's 9.5 ps allowance to sign-off was asserted, not measured,
+       and computing sign-off's figure inside the flow could drift from it.
+     - The specification records the measured differences of the flow's
+       reading and sign-off's (at most 0.6 ps in three layouts). The guard
+       is a repair aim that uses the constraints' own arrival procedures;
+       the verdict is sign-off's.
+     - sign-off's ``clocks`` in the third and fourth runs (36.2 and 34.3 ps)

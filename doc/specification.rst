@@ -336,8 +336,9 @@ until the lane's registers, one lane insertion delay behind the pin, are no
 more than half a delay step (``CLOCK_DELAY_STEP``, 31 ps) ahead of the top's
 registers. No lag is added on purpose (review case DR-27). A delay buffer at
 a lane clock pin takes 44 to 49 ps, more than the step, so the lanes'
-registers end 12 to 22 ps after the top's in release 1.4's clock tree stage
-(23 to 32 ps in release 1.2; lines FLW-0956 of its log). That costs the
+registers end 8 to 22 ps after the top's in the clock tree stage of
+release 1.4's run of commit e569846 (23 to 32 ps in release 1.2; lines
+FLW-0956 of its log). That costs the
 lane-to-top paths up to 22 ps and
 gives it to the top-to-lane paths; the decision loop has no lane register and
 does not see it. Flat timing across the hierarchy checks the result.
@@ -356,9 +357,11 @@ at FF, where hold repair would pad the register block's request paths
 (``flow/cib/cts.mk``).
 
 The built trees give these figures at the slow corner, from the sign-off
-runs of release 1.4's clean run of commit 973f646, the lane insertion delay
-from the lane's slow view and the lane clock pins from the clock tree
-stage's log. The register clock gates of release 1.4 made the lane's tree
+runs of release 1.4's clean run of commit e569846 (both revisions read the
+same within 0.1 ps), the lane insertion delay from the lane's slow view and
+the lane clock pins from the clock tree stage's log. The tree stage times
+placement wires, so its arrivals run about 80 ps later than sign-off's on
+the routed top. The register clock gates of release 1.4 made the lane's tree
 52 ps longer than release 1.2's and doubled the top's skew, most of it
 between gated and free leaves (DR-51).
 
@@ -367,12 +370,13 @@ Figure                                                      Value
 ==========================================================  ==================
 lane insertion delay to its registers, no driving cell      202 ps
 lane clock skew                                             15.5 ps
-top ``clk`` mean arrival at its registers                   521 ps
-lane clock pins at the tap, then after one delay buffer     285 to 295 ps,
-                                                            331 to 340 ps
-lane registers after the top's registers (clock tree log)   12 to 22 ps
-top clock skew, port register skew                          92.1, 27.9 ps
-worst register clock slew at the typical corner             25 ps
+top ``clk`` mean arrival at its registers (sign-off)        442.8 ps
+top ``lite_clk`` mean arrival at its registers (sign-off)   427.8 ps
+lane clock pins at the tap, then after one delay buffer     287 to 300 ps,
+                                                            332 to 345 ps
+lane registers after the top's registers (clock tree log)   8 to 22 ps
+top clock skew, port register skew                          96.2, 34.3 ps
+worst register clock slew at the typical corner             25.3 ps
 ==========================================================  ==================
 
 The macro clock gates are ICGx4 in the layout, upsized from the ICGx1 of the
@@ -748,19 +752,35 @@ gates above that register, and so every register below them. The integrator
 counts the port budgets from the mean clock arrival, and sign-off holds the
 registers on port paths within 5% of the period (45.45 ps) of it. In release
 1.4's second run the swap clocked 38 registers of the egress output stage
-51.7 ps early. The top therefore checks the swap's clock cells at once
-(``vt_port_skew_guard``): each register on a port path more than
-``VT_PORT_SKEW_BAR`` (36 ps, leaving 9.5 ps for the repair that follows and
-for sign-off's extraction) from its clock's mean, measured at each corner of
-the session as sign-off measures it, has the swapped clock cell nearest its
-leaf moved back one threshold voltage, round after round, until none is that
-early. A clock gate's threshold voltage also sets the setup time of its own
-enable, so a gate is moved back only where its enable keeps its setup slack
-above 0 ps (``VT_PORT_SKEW_GATE_SLACK``) or loses none; otherwise the buffer
-above it is taken. On the layout of release 1.4's fourth run the guard moved
-16 clock cells back, kept 32 gates for their enables, and the flow read the
-worst offset from -51.1 to -34.6 ps; the clock swaps that serve the discard
-and hold registers, which sit on no port path, stay.
+51.7 ps early. The top therefore checks the swap's clock cells once, after
+the last swap round and before the routed repair (``vt_port_skew_guard``).
+At SS and FF it takes the mean arrival of each clock over every register,
+macros and clock gates aside, with the same arrival procedures that the
+constraints use for the port budgets. Each register on a port path more than
+``VT_PORT_SKEW_BAR`` (36 ps) before its clock's mean has the swapped clock
+cell nearest its leaf moved back one threshold voltage, never past the one
+that it had before the swap. The mean is taken again each round, for at most
+``VT_PORT_SKEW_ROUNDS`` (12) rounds, and the log warns when an early register
+has no swapped cell left above it. A clock gate's threshold voltage also sets
+the setup time of its own enable, so a gate is moved back only where its
+enable keeps its setup slack above 0 ps (``VT_PORT_SKEW_GATE_SLACK``) or
+loses none; otherwise the next swapped cell above it is taken. The repair
+that follows works every end, the gates' enables included, toward a 10 ps
+setup margin, and times hold at SS and FF with the scan enable free, so
+that shift paths are repaired too. Late registers are only reported.
+
+The bar leaves 9.5 ps of the 45.45 ps for the repair and for sign-off's
+extraction. The flow's reading and sign-off's have differed by at most
+0.6 ps: -51.1 against -51.7 ps on the second run's layout, -35.6 against
+-36.2 ps on the third's and -34.6 against -34.3 ps on the fourth's. On that
+layout the guard moved 16 clock cells back and kept 32 gates for their
+enables. The clock swaps that serve the discard and hold registers, which
+sit on no port path, stay, and so do some on designed delays: the six
+``lite_clk`` delay buffers (``CLOCK_DELAY_CELL``, RVT when placed) are LVT in
+the signed-off top, which shortens ``LITE_CLOCK_LAG`` (review case DR-65).
+The lane clock pins' delay buffers stayed RVT. The clock network's leakage
+is 2 uW of the block's 7.364 mW (own power report), so the swaps that stay
+cost no leakage of note.
 
 A cell with a pin under ``VT_HOLD_GUARD`` of hold slack keeps its threshold
 voltage, because a faster cell there would only send hold repair to pad the

@@ -610,6 +610,9 @@ What is open after the fourth run
   release figure is the second run's 7.363 mW. The macros' typical-only
   Liberty gives 7.218 mW of it, and the top's SLVT cells hold the loop
   margin and the discard reserve that the metal-only ECO needs.
+* The swap took the six ``lite_clk`` delay buffers (placed as RVT) to LVT,
+  which shortens ``LITE_CLOCK_LAG``; sign-off and flat timing pass with it
+  (review case DR-65, from the review of the guard, DR-64 to DR-72).
 * The guard's bar (36 ps) leaves 11.2 ps to sign-off's 45.45 ps on this
   layout; the flow's view read the earliest register at -34.6 ps and
   sign-off at -34.3 ps. The ECO revision keeps +4.5 ps of setup at
