@@ -618,3 +618,6 @@ What is open after the fourth run
   sign-off at -34.3 ps. The ECO revision keeps +4.5 ps of setup at
   sign-off and +3.6 ps flat, less than release 1.3's +17.1 ps.
 
+``.ci/run`` with an empty HOME passed in a fresh clone of commit a8baac5
+(release 1.4's code, with the CI script's installation of docutils from the
+distribution) in 561 s (``signoff/ci.txt``).
