@@ -3,6 +3,8 @@
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 PICTURE_TOOL := openroad
+# Reads the layout database that the sign-off command writes, whose schema laypnr does not read
+TIMER_TOOL := openroad
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 
@@ -52,6 +54,11 @@ endef
 # Draw a layout from its DEF: script, log, variables
 define picture
 env QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -no_init -exit $(1) > $(2) 2>&1
+endef
+
+# Run a timing script on a sign-off run's database: script, log, variables
+define timer_script
+env $(3) $(TIMER_TOOL) -no_splash -no_init -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1
 endef
 
 include tools/equivalence.mk
