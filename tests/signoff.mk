@@ -1,6 +1,7 @@
 # Project sign-off scripts
 
-.PHONY: own-signoff own-signoff-eco flat-timing scan-shift xcheck layout-targets loop-margin check-cases-signoff
+.PHONY: own-signoff own-signoff-eco flat-timing scan-shift xcheck layout-targets loop-margin check-cases-signoff \
+  report-crossing-window
 
 PARTITIONS := u_lane0 u_lane1 u_lane2 u_lane3
 
@@ -129,6 +130,24 @@ loop-margin:
 	  echo "LOOP MARGIN FAIL: see $(OWN_HOME)/loop/report_loop.txt"; exit 1; }
 	@grep -E "^(LOOP|Loop worst)" $(OWN_HOME)/loop/report_loop.txt
 
+# Window for lite_clk's arrival against clk at the pins, from the sign-off runs' timing of both revisions in
+# functional mode at the slow and fast corners. Each folder is the output of 'signoff run' for that top.
+CROSSING_SIGNOFF_base ?= build/signoff/cib
+CROSSING_SIGNOFF_eco ?= build/signoff/cib_eco
+CROSSING_HOME ?= build/own_signoff/crossing
+crossing_window = $(call timer_script,$(CHECKS)/crossing_window.tcl,$(2),WINDOW_SIGNOFF=$(1) WINDOW_MODE=func \
+  WINDOW_CORNER=$(3) WINDOW_NAME="$(4) func $(3)" $(5))
+
+report-crossing-window:
+	@mkdir -p $(CROSSING_HOME)
+	@status=0; \
+	$(foreach revision,base eco,$(foreach corner,SS FF,\
+	  { $(call crossing_window,$(CROSSING_SIGNOFF_$(revision)),$(CROSSING_HOME)/$(revision)_$(corner).log,$(corner),$(revision)); } \
+	    || status=1; \
+	  grep -E "^(CROSSING WINDOW|$(revision) func $(corner): )" $(CROSSING_HOME)/$(revision)_$(corner).log \
+	    || { echo "CROSSING WINDOW FAIL: $(revision) $(corner) gave no result"; status=1; };)) \
+	exit $$status
+
 # Each script on a bad input, where it must fail with the fault named, and on a good one: case, fault, command
 OWN_CASES := $(OWN_HOME)/cases
 CASE_FLAT_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
@@ -146,6 +165,8 @@ scan_case = $(call scan_shift_bench,$(OWN_CASES)/scan) --netlist $(OWN_CASES)/sc
 xcheck_case = $(call gate_simulation,$(OWN_CASES)/xcheck,xcheck_tb,$(OWN_CASES)/xcheck/cib.v $(wordlist 2,9,$(SYNTH_NETLISTS)) \
   $(CHECKS)/xcheck_tb.sv,$(OWN_CASES)/xcheck/simulation.log)
 target_case = $(call layout_targets,$(1),$(CASE_LOGS)/$(2).tool.log,M6,$(CASE_TARGET_LEFS))
+crossing_case = { $(call crossing_window,$(1),$(CASE_LOGS)/$(2).tool.log,SS,base,$(3)); status=$$?; \
+  cat $(CASE_LOGS)/$(2).tool.log; exit $$status; }
 handoff_case = $(call handoff_sessions,cib_lane,func,slow,$(OWN_CASES)/handoff/$(1).sdc,$(OWN_CASES)/handoff,\
   $(call lane_libs,slow),$(OWN_CASES)/handoff/$(1)) $(call handoff_compare,$(OWN_CASES)/handoff/$(1),cib_lane,func,slow)
 
@@ -171,6 +192,11 @@ check-cases-signoff:
 	$(call run_case,layout_targets_layer,nets or pins use M7$(comma) above M6,$(call target_case,$(CASES)/floorplan_layer.def,layout_layer)) \
 	$(call run_case,layout_targets_slvt,SLVT share 100.0% is over 25.0%,$(call target_case,$(OWN_CASES)/layout/slvt.def,layout_slvt)) \
 	$(call run_case,layout_targets,,$(call target_case,$(CASES)/floorplan.def,layout_good)) \
+	$(call run_case,crossing_window_missing,CROSSING WINDOW FAIL: base func SS: cannot read,\
+	  $(call crossing_case,$(OWN_CASES)/no_signoff,crossing_window_missing,)) \
+	$(call run_case,crossing_window_late,worst max slack differs from the sign-off run's,\
+	  $(call crossing_case,$(CROSSING_SIGNOFF_base),crossing_window_late,WINDOW_EXTRA_SDC=$(CASES)/crossing_window_late.sdc)) \
+	$(call run_case,crossing_window,,$(call crossing_case,$(CROSSING_SIGNOFF_base),crossing_window,)) \
 	$(call run_case,handoff_sdc,,$(call handoff_case,cib_lane_func)) \
 	$(call run_case,handoff_sdc_output,cib_lane func slow: worst setup slack differs by,$(call handoff_case,cib_lane_func_output)) \
 	echo "check-cases-signoff: $$passed passed, $$failed failed"; \
@@ -253,7 +279,8 @@ handoff-eco: views-lane final-lane final-eco lockstep lockstep-netlist
 	$(MAKE) --no-print-directory handoff-check REVISION=eco
 
 # Both revisions to GDS with their spare cell reports, then the sign-off command at each level, the own
-# scripts on both revisions, the lockstep comparisons and the power report. The lane's run stands for both revisions,
+# scripts on both revisions, the crossing window from the sign-off runs' timing, the lockstep comparisons and the
+# power report. The lane's run stands for both revisions,
 # since its database is the same. The lockstep comparisons run beside the power report, in a log of their own.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -268,6 +295,7 @@ signoff: layout final-eco report-spares
 	  > $(LOCKSTEP)/signoff.log 2>&1; } & lockstep_job=$$!; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
+	$(MAKE) --no-print-directory report-crossing-window || status=1; \
 	$(MAKE) --no-print-directory report-power report-power-idle || status=1; \
 	wait $$lockstep_job || status=1; \
 	cat $(LOCKSTEP)/signoff.log; \
