@@ -32,9 +32,38 @@ period only adds setup slack, and hold does not depend on the period.
 
 Derive ``lite_clk`` from the ``clk`` source by a divider outside the block.
 The paths between the two domains are synchronous and are timed in one
-``clk`` period, with the two clocks taken as aligned at the pins. Any skew
-between them at the pins comes out of the slack of those paths, so balance
-their delivery to the block. Both clock pins are on the north edge.
+``clk`` period, with the two clocks taken as aligned at the pins. They run
+from ``lite_clk`` to ``clk`` (the AXI4-Lite slave's request registers and
+``lite_phase`` into the register block) and from ``clk`` to ``lite_clk``
+(the read data and the core reset into the slave). An offset of
+``lite_clk`` at its pin against ``clk`` at its pin moves their slack one for
+one. An early ``lite_clk`` takes the hold
+slack of the first kind and the setup slack of the second, and a late one
+the setup slack of the first and the hold slack of the second. Keep the
+arrival of ``lite_clk`` within this window, which comes on top of the
+constraints' clock uncertainty (30 ps for setup, 8 ps for hold):
+
+==============  =======  ===========================  ===========================
+Revision        Corner   ``lite_clk`` early by at     ``lite_clk`` late by at
+                         most                         most
+==============  =======  ===========================  ===========================
+base            SS       110.2 ps                     36.7 ps
+base            FF       23.2 ps                      68.1 ps
+ECO             SS       82.1 ps                      20.6 ps
+ECO             FF       17.4 ps                      68.2 ps
+==============  =======  ===========================  ===========================
+
+For both revisions at both corners, that is from 17.4 ps early to 20.6 ps
+late. The bounds are the worst slack of the crossing paths in functional
+mode in the sign-off timing of release 1.4's layouts (commit e569846,
+rebuilt from the same files), and the crossings were timed again with
+``lite_clk`` moved to each end, where their worst slack is 0
+(``make report-crossing-window``, run record 015). In shift mode the hold
+bounds are the same and setup keeps over 9 ns, so the window above serves
+there too. Outside the window a crossing path fails. Far enough early, for example,
+the copy of ``lite_phase`` takes the new phase on the same edge as
+``lite_phase``; no request is then taken, and every write is answered and
+dropped. Both clock pins are on the north edge.
 
 The block builds its own clock trees. Its port budgets count from the mean
 clock arrival at its own registers, so your side of each port is timed from
@@ -47,9 +76,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
 domain. Both are asynchronous and active low, and either can be applied
 alone at any time. Each passes a two-stage synchronizer inside the block,
-which samples it on its own clock. Hold each reset low across at least one
-rising edge of its clock, because a shorter pulse may not be seen. Any pulse
-that is seen gives an internal reset of at least four cycles.
+which samples it on its own clock. Hold ``rst_n`` low for at least seven
+``clk`` edges and ``lite_rst_n`` for at least four ``lite_clk`` edges. A
+shorter pulse can leave ``tvalid``, ``bvalid`` or ``rvalid`` high after the
+pin rises.
 
 ``rst_n`` also resets both egress streams. Beats and records in flight are
 lost and ``tvalid`` falls without a handshake, so the DMA engine must be reset

@@ -179,9 +179,15 @@ Ingress stream
 ==============
 
 Each byte of a beat is data when its ``ctrl`` bit is 0 and a command when it
-is 1. The command codes follow the byte-coded stream of the "Liberouter
-packet FIFO" page, sections "Data Stream Format" and "Additional Rules for
-Data Stream Format".
+is 1. The commands follow the byte-coded stream of the "Liberouter packet
+FIFO" page (section "Data Stream Format"), with the codes and beats defined
+here; the record command stands for that page's start of control. Unlike the
+page, whose "Additional Rules for Data Stream Format" fill a start or
+control word with idle after its command, a start beat carries data in bytes
+1 to 15 and the record beat carries the id and timestamp, so a start beat
+followed by idle is a malformed start. These beats carry 64-byte frames at
+line rate. A stream built to the page's rules has no well-formed start
+beat, and none of its packets is admitted.
 
 =============  ==========  =========================================
 Command        Byte        Where it may stand
@@ -273,9 +279,10 @@ Each row is a break. The beat that breaks a rule is called the breaking beat.
        terminate, then idle
 
 The outcome is the same for all breaks. The breaking beat is dropped whole,
-and the beats after it are dropped up to the next valid beat with start in byte
-0, which starts a packet as usual. Further breaks in the dropped beats have no
-effect. Together this is one break episode.
+and the beats after it are dropped up to the next well-formed start beat,
+which starts a packet as usual. A malformed start beat is dropped with them
+and adds nothing. Further breaks in the dropped beats have no effect.
+Together this is one break episode.
 
 If an admitted packet was in progress (in data or awaiting its record), it is
 closed at once with the error flag. It keeps the bytes of the beats before
@@ -333,8 +340,9 @@ When a port is disabled while one of its admitted packets is in progress (in
 data or awaiting its record), the packet is closed at once with the error
 flag. It keeps the bytes of the beats sampled before the new enable applies,
 and its record has id 0 and timestamp 0. The rest of it is dropped up to the
-next start, and all of this adds 1 to ERRORS (and 1 to PACKETS, since a
-record is written).
+next well-formed start beat, which starts a packet even where the record was
+still awaited. Breaks in the rest add nothing. All of this adds 1 to ERRORS
+(and 1 to PACKETS, since a record is written).
 
 A packet whose start beat was sampled while its port was disabled is never
 admitted, even if the port is enabled before the packet ends. It changes no
@@ -409,24 +417,28 @@ ECC and error injection
 Each stored word is protected by SEC-DED over each of its eight 64-bit
 groups (group g is bytes 8g to 8g+7). A single-bit error in a group is
 corrected. A double-bit error is flagged on that beat's ``tuser``, and the
-bytes of that group are then undefined. Each word read adds at most 1 to
-ECC_CORRECTED and at most 1 to ECC_UNCORRECTABLE of its port, whatever the
-number of groups.
+present bytes of that group are then undefined, and bytes not present stay
+0. Each word read adds at most 1 to ECC_CORRECTED and at most 1 to
+ECC_UNCORRECTABLE of its port, whatever the number of groups.
 
 Error injection lets you test correction and detection. Write INJECT with the
 lane in [1:0], double in [4], and 1 in bit 8 (with ``wstrb[1]`` set) to arm
-one injection. The lane and double fields of the same write apply. The armed
-lane flips data bit 0 (single) or data bits 0 and 1 (double) of group 0 of
-the next word that it starts to write, after encoding. That is bit 0, or bits
-0 and 1, of packet byte 64k, where word k is the first word written after the
-arm reaches the lane (``clk`` edge E+3, for a handshake sampled at edge E).
+one injection. The arm takes the lane and double fields that INJECT holds
+after the write, so an arm written with ``wstrb[1]`` alone uses the fields
+written before. The armed lane flips data bit 0 (single) or data bits 0 and
+1 (double) of group 0 of the next word that it starts to write after the arm
+reaches it (``clk`` edge E+3, for a handshake sampled at edge E), after
+encoding. That is bit 0, or bits 0 and 1, of byte 64k of the packet whose
+word k it is. An arm that reaches the lane while its port carries
+a packet hits a word of that packet or of a later one, and which one is
+free.
 
-===================  ===========================  ====================  ==========================
-Injection            Data delivered               ``tuser`` bit 2       Counter, when read
-===================  ===========================  ====================  ==========================
-single               correct                      0                     ECC_CORRECTED +1
-double               bytes 0 to 7 undefined       1                     ECC_UNCORRECTABLE +1
-===================  ===========================  ====================  ==========================
+===================  ========================================  ====================  ==========================
+Injection            Data delivered                            ``tuser`` bit 2       Counter, when read
+===================  ========================================  ====================  ==========================
+single               correct                                   0                     ECC_CORRECTED +1
+double               present bytes of 0 to 7 undefined         1                     ECC_UNCORRECTABLE +1
+===================  ========================================  ====================  ==========================
 
 Arm an injection while its port carries no packet, to know which word it
 hits. Zero-length and fully truncated packets write no word and leave it
@@ -485,7 +497,9 @@ All registers are 32 bits wide and live in the ``clk`` domain.
      - TRUNCATED[p]
      - RO
      - 0
-     - admitted packets truncated, plus packets refused for room
+     - admitted packets truncated, plus packets refused for room; counted
+       with the record of an admitted packet, and at the start beat of a
+       refused one
    * - 0x30 + 4p
      - ERRORS[p]
      - RO
@@ -522,9 +536,9 @@ When ``awvalid`` and ``wvalid`` are both high in a cycle and the slave is idle
 and not in reset, it raises ``awready`` and ``wready`` together in the next
 cycle, for one cycle. That cycle is the handshake cycle H. A read is accepted
 the same way through ``arready``. ``bvalid`` (or ``rvalid``) is first high in
-cycle H+3 and stays high until ``bready`` (or ``rready``). The slave is idle
-again in the cycle after the response handshake, so a transfer that was
-already waiting is accepted in that cycle.
+cycle H+3 and stays high until ``bready`` (or ``rready``). A transfer that is
+already waiting when a response handshake is sampled has its ready high in
+the next cycle, which is its cycle H.
 
 =======  ===========================================  ===================================
 Cycle    Write                                        Read
@@ -550,7 +564,9 @@ Requests that meet
      - Outcome
    * - a write and a read presented in the same cycle
      - The write is accepted first. The read is accepted after the write's
-       response handshake and returns the written value.
+       response handshake and returns the written value. A write is
+       presented only when ``awvalid`` and ``wvalid`` are both high. A read
+       presented while only one of them is high is accepted.
    * - a counter read in the cycle of an increment
      - The read returns the value before the increment, and the next read
        includes it. All 32 bits come from one edge.
@@ -577,9 +593,11 @@ Requests that meet
 Resets
 ======
 
-Each reset can be applied alone, for any length and at any time. The edges
-below assume that the pin changes just after a ``clk`` edge. Edge 1 is the
-first edge that samples the new level.
+Each reset can be applied alone and at any time. Hold ``rst_n`` low for at
+least seven ``clk`` edges and ``lite_rst_n`` for at least four ``lite_clk``
+edges. A shorter pulse can leave ``tvalid``, ``bvalid`` or ``rvalid`` high
+after the pin rises. The edges below assume that the pin changes just after
+a ``clk`` edge. Edge 1 is the first edge that samples the new level.
 
 ``clk`` reset alone
 -------------------
@@ -600,18 +618,20 @@ after 5                       no transfer is accepted
 ============================  =========================================================
 
 A pulse that is sampled low by at least one ``clk`` edge gives a reset of at
-least four cycles at the top and the lanes.
+least four cycles at the top and the lanes. Both ``tvalid`` are low at the
+first edge after the pin rises only with the seven edges above.
 
 ============================  =========================================================
 Edge after ``rst_n`` rises    At the ports
 ============================  =========================================================
 10                            the block runs, every port is disabled, counters read 0
-first ``lite_clk`` edge at    ``awready`` or ``arready`` may be high in the cycle that
+first ``lite_clk`` edge at    ``awready`` or ``arready`` is high in the cycle that
 or after 10                   starts here, if a transfer is waiting
 ============================  =========================================================
 
-In the first cycle after the reset ends, all ingress ports are disabled, so
-beats there change no counter and no state that you can see. ``tvalid`` stays
+A beat sampled at edge 10 after ``rst_n`` rises changes nothing. From edge 11
+on, the lane drops every beat up to the first well-formed start beat, and
+those beats change no counter, also once the port is enabled. ``tvalid`` stays
 low until a packet is admitted after a port is enabled. A transfer presented
 from the first cycle after ``rst_n`` rises is accepted once, when ready rises,
 and answered normally.
@@ -635,9 +655,9 @@ Counting ``lite_clk`` edges from L1, the first that samples the pin low:
 * ``bvalid`` and ``rvalid`` are low from the cycle after L4.
 
 For the release, L1 is the first ``lite_clk`` edge that samples the pin high,
-and the ready signals may be high in the cycle that starts at L4. A transfer
-presented from the first cycle after ``lite_rst_n`` rises is accepted once and
-answered normally.
+and the ready signals are high, for a waiting transfer, in the cycle that
+starts at L4. A transfer presented from the first cycle after ``lite_rst_n``
+rises is accepted once and answered normally.
 
 Neither port accepts a transfer while the logic behind it is in reset.
 

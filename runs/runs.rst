@@ -521,3 +521,27 @@ and macros. A dash means that the stage does not give the figure.
      - 0
      - 7,701
      - `Release 1.4 <014_release_1_4.rst>`_
+
+   * - 22
+     - d4860a6
+     - ``cib``
+     - sign-off, slack and clocks only, PASS
+     - +16.2
+     - 0
+     - +12.6
+     - --
+     - --
+     - 7,701
+     - `Crossing window <015_crossing_window.rst>`_
+
+   * - 22
+     - d4860a6
+     - ``cib_eco``
+     - sign-off, slack and clocks only, PASS
+     - +4.5
+     - 0
+     - +7.4
+     - --
+     - --
+     - 7,701
+     - `Crossing window <015_crossing_window.rst>`_
