@@ -128,3 +128,11 @@ record: ``scan_shift_enable`` expects the text "49 of 196 bits differ", and
 on release 1.4's lane netlist its bad input fails with "65 of 196 bits
 differ". The check still fails on the bad input; the case's expected text
 follows an older lane netlist. It is listed in the README.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit f9f9238 (the
+report, its cases and the documents of this record) passed in 558 s; its
+step lines are in ``runs/signoff/ci_crossing_window.txt``. CI does not run
+the report, which needs the sign-off runs of the routed tops.
