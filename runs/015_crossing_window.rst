@@ -136,3 +136,19 @@ CI
 report, its cases and the documents of this record) passed in 558 s; its
 step lines are in ``runs/signoff/ci_crossing_window.txt``. CI does not run
 the report, which needs the sign-off runs of the routed tops.
+
+Whole sign-off with the report
+------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` from a clean clone of commit 9294747,
+with an empty build folder (60 minutes), ran the report as a step of its own
+on the sign-off command's output folders. It gave the same four windows as
+above. The same run gave SIGNOFF PASS for ``cib_lane``, ``cib`` and
+``cib_eco``, with release 1.4's figures (setup +55.4, +16.2 and +4.5 ps;
+hold +13.6, +12.6 and +7.4 ps; power_mw 25.877, 132.95 and 132.98). Both
+revisions passed the own scripts: flat timing at +10.6 and +3.6 ps, and a
+loop margin of 114.0 ps. The four lockstep comparisons passed, 16 runs each.
+The make run exited 1 for one reason only, the leakage miss that is already
+listed: 7.3643 mW on the base and 7.3641 mW on the ECO, against 7.24 mW. The
+run was made without ``--record``, so ``runs/signoff.csv`` still holds the
+release run's figures.
