@@ -147,7 +147,8 @@ above. The same run gave SIGNOFF PASS for ``cib_lane``, ``cib`` and
 ``cib_eco``, with release 1.4's figures (setup +55.4, +16.2 and +4.5 ps;
 hold +13.6, +12.6 and +7.4 ps; power_mw 25.877, 132.95 and 132.98). Both
 revisions passed the own scripts: flat timing at +10.6 and +3.6 ps, and a
-loop margin of 114.0 ps. The four lockstep comparisons passed, 16 runs each.
+loop margin of 114.0 ps on the base (the ECO's loop, which is only
+reported, reads 55.6 ps). The four lockstep comparisons passed, 16 runs each.
 The make run exited 1 for one reason only, the leakage miss that is already
 listed: 7.3643 mW on the base and 7.3641 mW on the ECO, against 7.24 mW. The
 run was made without ``--record``, so ``runs/signoff.csv`` still holds the
